@@ -1,0 +1,389 @@
+Lehigh-PCE interface specification
+==================================
+
+This document gives what is seen at the ports and registers of ``pce_top``
+and of its hardened tile ``pce_tile``, fully enough to verify the block from.
+The arithmetic that produces the results is in the specification
+(``plan.rst``).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 150 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - north
+     - core reset, active low, asserted asynchronously
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - north
+     - AXI4-Lite clock, 75 MHz, asynchronous to ``clk``
+   * - ``aresetn``
+     - in
+     - 1
+     -
+     - north
+     - AXI4-Lite reset, active low, asserted asynchronously
+   * - ``est_valid``, ``est_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - north
+     - estimate stream handshake
+   * - ``est_first``, ``est_last``
+     - in
+     - 1, 1
+     - clk
+     - north
+     - first beat of an update, last beat of a batch
+   * - ``est_data``
+     - in
+     - 64
+     - clk
+     - north
+     - two complex estimate elements a beat
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr``
+     - in, out, in
+     - 1, 1, 12
+     - aclk
+     - north
+     - write address channel
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata``, ``s_axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - aclk
+     - north
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - aclk
+     - north
+     - write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr``
+     - in, out, in
+     - 1, 1, 12
+     - aclk
+     - north
+     - read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata``, ``s_axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - aclk
+     - north
+     - read data channel
+   * - ``irq``
+     - out
+     - 1
+     - aclk
+     - north
+     - interrupt, level, from an ``aclk`` flop
+   * - ``coef_valid``, ``coef_ready``
+     - out, in
+     - 1, 1
+     - clk
+     - south
+     - coefficient stream handshake
+   * - ``coef_first``, ``coef_last``
+     - out
+     - 1, 1
+     - clk
+     - south
+     - first beat of an update, last beat of a batch
+   * - ``coef_data``
+     - out
+     - 128
+     - clk
+     - south
+     - four results a beat
+   * - ``coef_sym_strobe``
+     - in
+     - 1
+     - clk
+     - south
+     - symbol-boundary strobe, one cycle
+   * - ``sym_in``
+     - in
+     - 268
+     - clk
+     - west
+     - symbol bus from the framer
+   * - ``sym_out``
+     - out
+     - 268
+     - clk
+     - east
+     - symbol bus to the precoder, two cycles after ``sym_in``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - north
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - clk, aclk
+     - north
+     - scan chains: bits 3 to 0 are the top's, bits 4k+7 to 4k+4 tile k's
+
+Top-level scan chain 0 holds the ``aclk`` flops; chains 1 to 3 hold the
+top's ``clk`` flops.
+
+Tile ports
+----------
+
+Every tile input goes straight into a flop and every output comes straight
+from one, so a path between tiles is one channel crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - use
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - north
+     - core clock, synchronized core reset
+   * - ``cfg_mode``
+     - in
+     - 1
+     - north
+     - 0 linear, 1 modulo; static while tones are in the chain
+   * - ``cfg_tile``
+     - in
+     - 2
+     - north
+     - tile index k, tied at the top
+   * - ``sts_busy``
+     - out
+     - 1
+     - north
+     - a tone is in the tile
+   * - ``fwd_in_valid``, ``fwd_in_data``, ``fwd_in_tag``
+     - in
+     - 1, 32, 10
+     - west
+     - elements from the west
+   * - ``ret_out_valid``, ``ret_out_data``, ``ret_out_tag``
+     - out
+     - 1, 32, 10
+     - west
+     - elements to the west
+   * - ``fwd_out_valid``, ``fwd_out_data``, ``fwd_out_tag``
+     - out
+     - 1, 32, 10
+     - east
+     - elements to the east
+   * - ``ret_in_valid``, ``ret_in_data``, ``ret_in_tag``
+     - in
+     - 1, 32, 10
+     - east
+     - elements from the east
+   * - ``res_valid``, ``res_data``, ``res_tag``
+     - out
+     - 1, 32, 10
+     - south
+     - results to output RAM k
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - north
+     - scan; ``scan_out`` is driven once the chains are stitched
+
+Estimate stream
+---------------
+
+The estimate stream is a valid/ready stream on ``clk``. A beat is accepted
+when ``est_valid`` and ``est_ready`` are both high. A batch is 512 beats,
+16 tones of 32 beats. Beat ``b`` of a tone carries ``H[r][2c]`` in bits 31:0
+and ``H[r][2c+1]`` in bits 63:32, with ``r = b / 4`` and ``c = b mod 4``. An
+element holds I in its low 16 bits and Q in its high 16 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - outcome
+   * - no update running, and no framing error since the last start
+     - ``est_ready`` is low; beats wait
+   * - update running, a feeder bank free, before the first ``est_first``
+     - the beat is discarded and counted in ``DISCARDS``
+   * - ``est_first`` on the first beat after the start
+     - the beat is beat 0 of batch 0
+   * - ``est_last`` on beat 511 of a batch
+     - the batch is complete
+   * - ``est_last`` on another beat, no ``est_last`` on beat 511, or
+       ``est_first`` on a later beat
+     - framing error: ``STATUS.FRAME_ERR`` is set, the update ends, and every
+       later beat is accepted, discarded and counted until the next start
+   * - all batches of the update received
+     - ``est_ready`` is low until the next start
+   * - core in reset
+     - ``est_ready`` is low
+
+Batches that were complete and had started before a framing error finish
+normally, and their results drain as usual. The batch in error and any later
+one are dropped.
+
+Coefficient stream
+------------------
+
+The coefficient stream is a valid/ready stream on ``clk``. A batch drains as
+416 beats after a strobe (see the specification, section "Output banks and
+drain"). Beat ``2*(13*t + w)`` carries word ``w`` of tone ``t`` from output
+RAMs 0 (bits 63:0) and 1 (bits 127:64); the next beat carries RAMs 2 and 3.
+``coef_last`` marks the last beat of each batch and ``coef_first`` the first
+beat of the first batch of an update. ``coef_valid`` is low while the core
+is in reset. Once a drain has started, ``coef_valid`` stays high until each
+beat is accepted.
+
+Word ``w`` of RAM ``k`` holds halves ``2w`` (bits 31:0) and ``2w+1`` (bits
+63:32) of tile ``k``'s results, as listed in the specification, section
+"Results". Halves 16 to 24 are scaled by ``2^-SCALE``.
+
+Symbol bus
+----------
+
+``sym_out`` equals ``sym_in`` two ``clk`` cycles earlier. The bus has no
+reset and no handshake.
+
+Registers
+---------
+
+The register bank is reached through AXI4-Lite on ``aclk`` with 12-bit byte
+addresses and 32-bit data. Bits not listed read 0 and ignore writes. Write
+strobes are honoured byte by byte. An access to an address not listed ends
+with SLVERR (``2'b10``) and read data 0, and a write there changes nothing.
+Writes to read-only registers are ignored and end with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50434501
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x00000000
+     - bit 0 ``START`` (write 1 to start an update when idle; reads 0),
+       bit 1 ``MODE`` (0 linear, 1 modulo), bits 10:8 ``SCALE``
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0x00000000
+     - bit 0 ``BUSY`` (RO), bit 1 ``DONE``, bit 2 ``FRAME_ERR``, bit 3
+       ``SAT``, bit 4 ``SINGULAR`` (write 1 to clear)
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x00000000
+     - bit 1 ``DONE``, bit 2 ``FRAME_ERR``
+   * - 0x010
+     - ``COUNT``
+     - RW
+     - 0x0000007F
+     - bits 7:0: batches in an update, minus one (128 batches is 2,048 tones)
+   * - 0x014
+     - ``ORDER``
+     - RW
+     - 0x00FAC688
+     - bits ``3c+2:3c``: source column of ordered column ``c``
+   * - 0x018
+     - ``BATCHES_DONE``
+     - RO
+     - 0x00000000
+     - batches of the current or last update whose results are complete
+   * - 0x01C
+     - ``DISCARDS``
+     - RO
+     - 0x00000000
+     - estimate beats discarded since the last start (saturates)
+   * - 0x020
+     - ``STROBE_MISSES``
+     - RO
+     - 0x00000000
+     - strobes that found no complete bank or a drain running, since reset
+       (saturates)
+
+A write of ``START`` while ``BUSY`` is high is ignored. ``MODE``, ``SCALE``,
+``COUNT`` and ``ORDER`` may be written at any time and take effect at the
+next start. ``BUSY`` is high from a start until the last tone of the update
+has left the chain. ``DONE`` is set when ``BUSY`` falls. ``SAT`` and
+``SINGULAR`` are set when a flags word of a tone of the update has the
+bit. ``irq`` is high while ``STATUS`` bits 2:1 AND ``IRQ_ENABLE`` bits 2:1
+are not zero; it follows ``STATUS`` through a synchronizer and one ``aclk``
+flop, so it lags a change by up to three ``aclk`` cycles.
+
+When a write and a read reach the AXI slave in the same cycle, the write is
+served first. The slave serves one transaction at a time, so the order of
+two accesses to one register is the order in which the slave accepted them.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
+is asserted asynchronously and released through a two-flop synchronizer in
+its own domain. Each reset also reaches the other domain through a two-flop
+synchronizer, and both halves of the register bridge are held in reset while
+either domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n`` alone
+     - 80 ns
+     - The core, register bank, feeder, writer and tiles return to reset
+       values and the output banks are empty. ``est_ready`` and
+       ``coef_valid`` are low. The AXI slave keeps running, holds
+       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low, and ends
+       a transfer it had already accepted with SLVERR (read data 0).
+   * - ``aresetn`` alone
+     - 80 ns
+     - The AXI slave and the bridge return to reset values; a transfer in
+       progress is dropped, as AXI4 requires of a master reset with the
+       slave. The core keeps computing, finishes the batch in progress, and
+       starts no other until ``aresetn`` is released. Register values are
+       kept.
+   * - both
+     - 80 ns
+     - Everything returns to reset values.
+
+The minimum length covers two edges of each clock in the other domain's
+synchronizer and the bridge's clearing, with margin. A transfer that starts
+in the first ``aclk`` cycle after a release waits for ``awready`` or
+``arready`` and then completes normally. In ``test_mode`` the synchronizers
+are bypassed and both resets act directly.

@@ -1,0 +1,490 @@
+Lehigh-PCE specification
+========================
+
+Lehigh-PCE computes the precoder coefficients of an eight-line G.fast
+vectoring processor. For every tone it orders the columns of the 8x8 complex
+channel estimate ``H`` by a firmware table, reduces the ordered matrix to an
+upper triangle ``R`` with complex Givens rotations while the same rotations
+turn an appended identity into ``Q^H``, and then inverts ``R`` by
+back-substitution. The block is hardened in IHP SG13G2 at 150 MHz as a
+two-level macro: the top level ``pce_top`` holds four copies of the hardened
+tile ``pce_tile`` and twelve ``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs.
+
+You read this document to build, verify or integrate the block. Ports,
+registers and stream formats are in the interface specification
+(``interface.rst``); the integration notes are in ``integration.rst``.
+
+Function
+--------
+
+For each tone the engine takes ``H`` (8x8 complex) and the column order
+``ORDER`` (eight 3-bit source columns) and forms the ordered matrix
+``Hp[j][c] = H[j][ORDER[c]]``. Entries of ``ORDER`` need not form a
+permutation; a repeated column is used as given.
+
+The rows of ``[Hp | I]`` are inserted one after another into an 8-row
+triangular array (row-insertion QR). Incoming row ``j`` visits array rows
+``0`` to ``j``. At array row ``i < j`` the row is rotated against the stored
+row ``i``; at array row ``j`` it is absorbed and stored. After incoming row 7
+has passed array row ``i``, that row holds row ``i`` of ``R`` in its R part
+(columns ``i`` to 7) and row ``i`` of ``Q^H`` in its Q part (columns 0 to 7).
+
+The engine returns ``Q^H`` with one of two sets, chosen per update by
+``CTRL.MODE``:
+
+* Linear mode: ``X = R^-1`` (upper triangle with its diagonal).
+* Modulo mode: the unit-diagonal triangle ``U = D^-1 R`` above the diagonal,
+  and the diagonal's reciprocals ``1/r_ii``.
+
+Both sets are formed from ``U``. Linear mode uses ``X_ii = 1/r_ii`` and, for
+``i < j``, ``X_ij = -sum_{k=i+1..j} U_ik X_kj``, which follows from
+``R X = I`` and keeps every stored value one rounded sum of exact products.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - data (``H``, ``R``, ``Q^H``, ``U``, ``X``, ``1/r``)
+     - 16-bit two's complement, 12 fraction bits (Q3.12); a complex value
+       is 32 bits, I in bits 15:0 and Q in bits 31:16
+   * - rotation coefficients ``c`` and ``s``, absorb phase ``p``
+     - 16-bit two's complement, 14 fraction bits (Q1.14)
+   * - energy ``e``
+     - 32-bit unsigned, 24 fraction bits, exact
+   * - normalized root ``q`` and reciprocal ``u``
+     - 16-bit unsigned, most significant bit set, with a shared shift ``z``
+       (0 to 15)
+
+Products are exact. Each stored value is one exact sum of exact products,
+rounded once and saturated:
+
+* ``rnd(v, k) = floor((v + 2^(k-1)) / 2^k)``, round to nearest with ties
+  toward plus infinity.
+* ``sat(v)`` clamps to -32768..32767. A clamp sets the tone's SAT flag.
+
+Boundary arithmetic
+-------------------
+
+The boundary unit serves one visit at a time. Its inputs are the stored
+diagonal ``r`` (Q3.12, never negative; 0 for an absorb) and the incoming
+pivot ``x`` (complex Q3.12).
+
+1. Energy: ``e = r*r + x.re*x.re + x.im*x.im`` (exact, below 2^32).
+2. Normalization: ``z`` is the largest value in 0..15 with
+   ``e * 4^z < 2^32``, and ``e' = e * 4^z``.
+3. Square root: ``q = floor(sqrt(e'))``, 16 bits, non-restoring and
+   truncated. For ``e > 0``, ``q`` lies in 2^15..2^16-1.
+4. Reciprocal: ``u = floor((2^31 - 1) / q)``, 16 bits, non-restoring and
+   truncated; ``u`` lies in 2^15..2^16-1.
+5. Norm: ``n = q >> z`` (Q3.12, truncated); a value above 32767 is
+   saturated to 32767 and sets SAT. Such a norm is 8.0 or more.
+6. Q3.12 reciprocal: ``rq = u << (z-7)`` for ``z >= 7`` and
+   ``u >> (7-z)`` otherwise (truncated), saturated to 32767. Saturation of
+   ``rq`` sets SAT only for a final diagonal, that is for the last visit of
+   an array row (visit ``(i, 7)``).
+7. Coefficients, with ``k = 17 - z``:
+
+   * rotation: ``c = rnd(r*u, k)``, ``s.re = rnd(x.re*u, k)``,
+     ``s.im = rnd(-x.im*u, k)``, so that ``s = conj(x)/n``;
+   * absorb: ``p.re = rnd(x.re*u, k)``, ``p.im = rnd(-x.im*u, k)``.
+
+   These values never exceed the Q1.14 range, so they are not saturated.
+
+For ``e = 0`` the unit gives ``c = 16384``, ``s = 0`` (``p = 16384``),
+``n = 0``, ``u = 65535``, ``z = 15`` and ``rq = 32767``.
+
+After each visit the diagonal entry of the array row holds ``n`` in I and
+``rq`` in Q. The last visit's ``u`` and ``z`` are also kept for the row's
+scaling step.
+
+Rotation unit arithmetic
+------------------------
+
+A rotation of a stored element ``e`` and an incoming element ``x`` by
+``(c, s)`` gives the new stored element ``r'`` and the element passed on,
+``x'``. Each component is one three-term sum, shifted by 14:
+
+* ``r'.re = sat(rnd(c*e.re + s.re*x.re - s.im*x.im, 14))``
+* ``r'.im = sat(rnd(c*e.im + s.re*x.im + s.im*x.re, 14))``
+* ``x'.re = sat(rnd(c*x.re - s.re*e.re - s.im*e.im, 14))``
+* ``x'.im = sat(rnd(c*x.im - s.re*e.im + s.im*e.re, 14))``
+
+That is 12 real products per element pair. An absorb scales an element
+``y`` by the phase ``p``:
+
+* ``y'.re = sat(rnd(p.re*y.re - p.im*y.im, 14))``
+* ``y'.im = sat(rnd(p.re*y.im + p.im*y.re, 14))``
+
+The scaling step of a final row ``i`` forms, for columns ``c = i+1..7``,
+``U_ic.re = sat(rnd(r_ic.re*u, 19 - z))`` and
+``U_ic.im = sat(rnd(r_ic.im*u, 19 - z))`` with the row's last ``u`` and
+``z``. The stored ``r_ic`` is replaced by ``U_ic``.
+
+A back-substitution step of row ``i`` for column ``j`` forms
+``S = sum_{k=i+1..j} U_ik * X_kj`` exactly (complex products) and
+``X_ij.re = sat(rnd(-S.re, 12))``, ``X_ij.im = sat(rnd(-S.im, 12))``.
+``X_ii`` is ``rq_i`` with a zero imaginary part.
+
+Flags
+-----
+
+Each tone carries two flags.
+
+* SINGULAR is set when a final diagonal ``n_ii`` (after visit ``(i, 7)``) is
+  zero. A zero pivot on the way does not set it, so an ordered identity is
+  not singular.
+* SAT is set when any saturation above occurs for the tone: a rotation,
+  absorb, scaling or back-substitution sum, a norm ``n`` at any visit, or the
+  Q3.12 reciprocal of a final diagonal.
+
+Output scaling
+--------------
+
+``SCALE`` (0 to 7), latched at the start of an update, divides the
+R-side results (``X`` in linear mode, ``U`` and ``1/r`` in modulo mode) by
+``2^SCALE`` with ``rnd(v, SCALE)`` on each component; 0 leaves them as they
+are. ``Q^H`` and the flags are never scaled. The shift cannot overflow, so
+it sets no flag.
+
+Array mapping
+-------------
+
+Tile ``k`` (``u_tile0`` to ``u_tile3``, west to east) holds the low row
+``L = k`` and the high row ``H = 7 - k``. An incoming row visits array rows
+0 to 7, which are tiles 0, 1, 2, 3, 3, 2, 1, 0. A back-substitution vector
+travels from row ``j`` toward row 0 and visits the tiles in the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - from
+     - to
+     - link
+   * - row elements of row ``L``
+     - row ``L - 1`` (tile ``k - 1``) or the feeder
+     - row ``L``
+     - ``fwd_in``
+   * - row elements of row ``H``
+     - row ``H - 1`` (tile ``k + 1``, or row 3 of tile 3)
+     - row ``H``
+     - ``ret_in``
+   * - vector elements for row ``H``
+     - row ``H + 1`` (tile ``k - 1``)
+     - row ``H``
+     - ``fwd_in``
+   * - vector elements for row ``L``
+     - row ``L + 1`` (tile ``k + 1``, or row 4 of tile 3)
+     - row ``L``
+     - ``ret_in``
+
+Row ``L`` sends its rotated elements on ``fwd_out`` and its vector elements on
+``ret_out``. Row ``H`` sends its rotated elements on ``ret_out`` and its
+vector elements on ``fwd_out``. The top wires ``fwd_out`` of tile 3 to its
+own ``ret_in``, so all four tiles are identical, and tile 0 takes
+``fwd_in`` from the feeder and leaves ``ret_out`` open.
+
+Visits and element order
+------------------------
+
+A visit is the passage of incoming row ``j`` through array row ``i``. Its
+elements arrive in a fixed order: the pivot (column ``i``) first, then the R
+columns ``i+1`` to 7, then the Q columns 0 to ``j``.
+
+* Absorb (``j = i``): the boundary unit forms ``n``, ``rq``, ``u``, ``z`` and
+  the phase ``p`` from the pivot. The other ``8`` elements are scaled by
+  ``p`` and stored as R columns ``i+1..7`` and Q columns ``0..i``.
+* Rotation (``j > i``): the boundary unit forms ``c`` and ``s`` from the
+  stored diagonal and the pivot. The ``(7 - i) + (j + 1)`` element pairs are
+  rotated. The stored Q column ``j`` is structurally zero and is read as 0.
+  The rotated elements ``x'`` leave in the same order toward row ``i + 1``;
+  the first of them is that row's pivot.
+* Final visit (``j = 7``): after the last pair, the scaling step replaces
+  ``r_ic`` by ``U_ic`` for ``c = i+1..7``. The Q^H row of the final visit is
+  a result and goes to the result port instead of the register file.
+
+A visit of row 0 by incoming row ``j`` therefore has ``7 + (j + 1)`` pairs,
+84 for the whole tone, and the whole array has 308, besides the eight
+absorbs.
+
+Back-substitution (linear mode only) starts at row ``j`` once that row is
+final: ``X_jj = rq_j`` is a result and, for ``j > 0``, leaves as a vector of
+one element toward row ``j - 1``. Row ``i`` processes the columns
+``j = i+1..7`` in increasing order. For column ``j`` it receives
+``X_jj, X_{j-1,j}, ..., X_{i+1,j}`` (in that order), multiplies each by its
+stored ``U_ik``, passes each on unchanged toward row ``i - 1``, and then sends
+the new ``X_ij`` after them. ``X_ij`` is also a result. Row 0 sends nothing.
+In modulo mode the final row's ``U_ic`` and ``rq_i`` are results directly.
+
+Tile organization
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - boundary unit
+     - ``pce_bnd``
+     - one visit at a time: energy on three multipliers, ``pce_sqrt``,
+       ``pce_recip``, coefficients on the same multipliers
+   * - rotation units 0 and 1
+     - ``pce_rot``
+     - ``M`` multipliers (``pce_mul``) each; an element pair takes ``12/M``
+       cycles, an absorb element or back-substitution product ``ceil(4/M)``,
+       a scaling ``ceil(2/M)``
+   * - register file
+     - ``pce_rf``
+     - 25 complex entries; read ports for rotation unit 0, rotation unit 1
+       and the boundary unit, and a fourth read port for the result path;
+       write ports for the two rotation units and the boundary unit
+   * - link input buffers
+     - ``pce_lbuf`` (two)
+     - one on ``fwd_in`` and one on ``ret_in``; each files arriving elements by
+       tag kind into a pivot queue (4), a row queue (16) and a vector queue
+       (8)
+   * - tile control
+     - ``pce_tctl``
+     - job selection, entry map, link output and result ports, flags
+
+The tile is a dataflow machine with a fixed order of work. Nothing in it
+applies backpressure to its links. The order of elements in each queue is
+the order in which the upstream row produced them, and every job consumes its
+queue in that order, so the results do not depend on the timing.
+
+The boundary unit takes the oldest pivot of its two pivot queues, preferring
+row ``H`` when both have one. For a rotation it reads the stored diagonal
+(the boundary read port), and at the end it writes ``n`` and ``rq`` back to
+the diagonal entry and pushes the coefficient set (row, ``j``, tone, ``c``,
+``s`` or ``p``, ``u``, ``z``, ``rq``) into a coefficient queue of four
+entries. The next visit of the same row reads the diagonal only after that
+write.
+
+The two rotation units run one job at a time. A visit job takes the oldest
+coefficient set and issues its elements in order, alternating between
+rotation unit 0 and rotation unit 1, as fast as the units and the row queue
+allow. A back-substitution job runs on rotation unit 0 alone, because its sum
+is held in that unit's accumulator. Visit jobs go before back-substitution
+jobs. An element that has not yet arrived stalls the job, never the link.
+
+The register-file read path runs from a registered address through the
+25:1 multiplexer into the operand register of the rotation or boundary unit
+in one cycle, with no timing exception.
+
+Register-file entry map
+-----------------------
+
+Entries are assigned by a fixed map from the row, the column and the tone
+parity ``tone[0]``. The diagonal is R column ``i``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - tiles 0, 1 and 2
+     - tile 3
+   * - row ``L`` R part, column ``c``
+     - ``(8-k)*parity + (c-k)`` (two sets)
+     - ``c - 3``
+   * - row ``L`` Q part, column ``c``
+     - ``2*(8-k) + c`` (shared with row ``H``)
+     - ``5 + c``
+   * - row ``H`` R part, column ``c``
+     - ``2*(8-k) + 8 + (c-7+k)``
+     - ``13 + (c - 4)``
+   * - row ``H`` Q part, column ``c``
+     - ``2*(8-k) + c`` (shared with row ``L``)
+     - ``17 + c``
+
+The map holds because the Q part of row ``L`` is final before the first
+visit of row ``H`` in tiles 0 to 2, and because a tone's use of every single
+set ends before the next tone's first write there. The register file never
+holds more than 25 entries. The RTL asserts in every run that no entry is
+written by one tone while another tone still needs it.
+
+Results
+-------
+
+Each tile returns 25 results and one flags word for every tone through its
+result port. The result tag gives the bank, the tone in the batch and the
+half-word index in the tone's 13 output words (26 halves).
+
+.. list-table::
+   :header-rows: 1
+
+   * - halves
+     - content
+   * - 0 to 7
+     - ``Q^H`` row ``L``, columns 0 to 7
+   * - 8 to 15
+     - ``Q^H`` row ``H``, columns 0 to 7
+   * - 16 to ``23 - k``
+     - R side of row ``L``: index ``m = c - L`` for ``c = L..7``
+   * - ``24 - k`` to 24
+     - R side of row ``H``: index ``m = c - H`` for ``c = H..7``
+   * - 25
+     - flags of the tone in this tile: bit 0 SAT, bit 1 SINGULAR, others 0
+
+On the R side, index 0 is the diagonal (``X_ii``, or ``rq_i`` in modulo mode,
+with a zero Q half), and index ``m > 0`` is ``X_{i,i+m}`` (linear) or
+``U_{i,i+m}`` (modulo). The flags word of a tile covers the saturations and
+diagonals that the tile computed, so the tone's flags are the OR of its four
+flags words. A tile sends the flags word after its other 25 results of that
+tone. The order of results is otherwise free.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - feeder
+     - ``pce_feeder``
+     - fills the feeder banks from the estimate stream and sends each tone's
+       rows into tile 0 in column order
+   * - output scaler and writer
+     - ``pce_scaler``, ``pce_writer``
+     - scales the R-side results, writes the four tiles' results into the
+       output banks, and drains a complete bank at a strobe
+   * - batch sequencer
+     - ``pce_seq``
+     - updates, batches, the slot grid, status and interrupt
+   * - registers
+     - ``pce_axil``, ``pce_cdc``, ``pce_regs``
+     - AXI4-Lite slave on ``aclk``, a one-transaction bridge, and the register
+       bank on ``clk``
+   * - pass-through
+     - ``pce_pass``
+     - the 268-bit symbol bus in exactly two register stages
+   * - wrappers
+     - ``pce_sram``, ``pce_cgate``, ``pce_sync``
+     - SRAM with its output register, clock gate (``sg13g2_slgcp_1``),
+       two-flop synchronizer and reset synchronizer
+
+Feeder
+~~~~~~
+
+Each feeder bank (``u_fbank0_ram0/1``, ``u_fbank1_ram0/1``) holds one batch of
+16 tones. Beat ``n`` (0 to 511) of a batch belongs to tone ``n / 32`` and is
+word ``n mod 32`` of it. Tones 0 to 7 are in RAM 0 and tones 8 to 15 in RAM 1,
+at address ``32*(tone mod 8) + word``. The estimate stream fills the banks in
+turn, starting with bank 0 at each update.
+
+At the start of a tone the feeder sends its eight rows into tile 0, row ``j``
+starting ``ROW_CYCLES*j`` cycles after the tone's slot starts. For row ``j``
+it reads the row's four words, then sends one element a cycle: the pivot
+``Hp[j][0]`` (kind pivot), ``Hp[j][1..7]`` and the identity's Q columns
+``0..j`` (``4096`` at column ``j``, zero elsewhere), all with the tag of the
+tone and index ``j``. A feeder bank is free again once the last row of its
+last tone has been read.
+
+Output banks and drain
+~~~~~~~~~~~~~~~~~~~~~~
+
+Output bank ``b`` (``u_obank{b}_ram0..3``) holds one batch. Tile ``k`` writes
+RAM ``k``. A result with half index ``h`` of tone ``t`` goes to address
+``13*t + h/2``, in bits 31:0 for an even ``h`` and 63:32 for an odd one,
+written through the SRAM bit mask. This departs from the plan's all-ones
+masks, because a tile returns 32-bit results in any order.
+
+A bank is complete once all 1,664 halves of its batch are written. At
+``coef_sym_strobe``, if the oldest complete bank is waiting and no drain is
+running, that bank starts to drain. A strobe that finds no complete bank, or
+a drain still running, changes nothing and is counted. The drain reads word
+``w`` of tone ``t`` from the four RAMs at once and sends two beats,
+``{ram1, ram0}`` then ``{ram3, ram2}``, for ``t = 0..15`` and ``w = 0..12``,
+416 beats a batch. A bank is free once its last beat has been accepted.
+
+Batch sequencer and slot grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer starts tones on a grid of ``SLOT_CYCLES`` cycles. A batch
+starts at a slot boundary when its feeder bank is full and its output bank
+(batch number mod 2) is free, and its 16 tones take 16 consecutive slots. A
+slot without a ready batch stays empty. While the ``aclk`` domain is in reset
+the sequencer finishes the batch in progress and starts no other.
+
+The mode, the column order, the scaling and the batch count are latched at
+the start of an update and hold for all its tones. An update starts only
+after the last tone of the previous update has left the chain.
+
+Schedule and throughput
+-----------------------
+
+The work of a tone does not depend on its data, so with tones on the slot
+grid every unit, link cycle, register-file port and entry is used at fixed
+offsets from the tone's start. The reservation table in ``schedule.rst`` is
+generated by the schedule model (``model/schedule.py``) from the tile's
+rules and latencies. The model checks that no unit, port, entry or queue is
+over-subscribed, for tones on consecutive slots and with empty slots between
+them, and prints the steady-state slot ``P``. The RTL asserts the same
+limits in every simulation.
+
+``SLOT_CYCLES`` and ``ROW_CYCLES`` are set in ``pce_pkg`` for the chosen
+``M``. The throughput limit is 400 cycles a tone.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``clk``
+     - 150 MHz (6.666 ns): tiles, feeder, writer, sequencer, register bank,
+       pass-through
+   * - ``aclk``
+     - 75 MHz (13.333 ns), asynchronous to ``clk``: AXI4-Lite slave and the
+       bridge's ``aclk`` half
+   * - uncertainty
+     - setup 3% of the period, hold 50 ps; 5% OCV derates, early and late
+   * - modes
+     - ``func`` (``scan_en = 0``, ``test_mode = 0``) and ``shift``
+       (``test_mode = 1``, ``scan_en`` free, both clocks at 25 MHz)
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+``pce_cdc`` carries one register access at a time. The ``aclk`` half holds
+the address, write data, strobes and direction in flops without reset and
+then toggles ``request``. The ``clk`` half sees the toggle through a
+four-flop synchronizer, performs the access in ``pce_regs`` in one cycle,
+holds the read data and response, and toggles ``acknowledge``, which the
+``aclk`` half sees through a four-flop synchronizer.
+
+Each domain's reset is released through its own two-flop reset
+synchronizer (``pce_sync`` with a constant 1 input), and each domain also
+receives a two-flop synchronized copy of the other domain's reset state. The
+copy acts as a synchronous clear of that half of the bridge. Because the
+toggle synchronizers have two more flops than the copies, a reset in one
+domain always clears the other half before the toggle's change can reach it,
+so neither half can replay or invent a transfer. The held command and data
+are read only while a request is pending, so they need no reset.
+
+While the core is in reset (its copy in ``aclk``), the AXI slave keeps
+``awready``, ``wready`` and ``arready`` low and ends an accepted transfer with
+SLVERR. The interrupt is raised in the ``clk`` domain and reaches ``irq``
+through ``pce_sync`` and one ``aclk`` flop.
+
+Every crossing is bounded by ``set_max_delay`` of one ``clk`` period.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Flops are replaced by mux-D scan flops (``sg13g2_sdfrbp_1``) after
+synthesis. Each tile has four chains and the top four more, chain 0 of the top
+holding the ``aclk`` flops; no chain holds over 2,000 flops or crosses a
+domain. In ``test_mode`` the reset synchronizers are bypassed, so that the
+tester controls every flop's reset. Clock gates are ``sg13g2_slgcp_1`` behind
+``pce_cgate``, with their test enable from ``scan_en``. Each register-file
+entry, each link-queue entry and each pipeline register with an enable is
+gated.
