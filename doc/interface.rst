@@ -229,24 +229,26 @@ element holds I in its low 16 bits and Q in its high 16 bits.
      - outcome
    * - no update running, and no framing error since the last start
      - ``est_ready`` is low; beats wait
-   * - update running, a feeder bank free, before the first ``est_first``
+   * - update running, a feeder bank free, no ``est_first`` seen yet
      - the beat is discarded and counted in ``DISCARDS``
-   * - ``est_first`` on the first beat after the start
+   * - the first beat with ``est_first`` after the start
      - the beat is beat 0 of batch 0
    * - ``est_last`` on beat 511 of a batch
      - the batch is complete
-   * - ``est_last`` on another beat, no ``est_last`` on beat 511, or
-       ``est_first`` on a later beat
-     - framing error: ``STATUS.FRAME_ERR`` is set, the update ends, and every
-       later beat is accepted, discarded and counted until the next start
+   * - ``est_last`` on another beat (beat 0 included), no ``est_last`` on
+       beat 511, or ``est_first`` on any beat after beat 0 of batch 0
+     - framing error: ``STATUS.FRAME_ERR`` is set and the update ends; that
+       beat and every later one are accepted, discarded and counted until the
+       next start
    * - all batches of the update received
      - ``est_ready`` is low until the next start
    * - core in reset
      - ``est_ready`` is low
 
-Batches that were complete and had started before a framing error finish
-normally, and their results drain as usual. The batch in error and any later
-one are dropped.
+Beats are accepted from the cycle after the register write of ``START``.
+Batches that had started before a framing error finish normally, and their
+results drain as usual. The batch in error, and a complete batch that had not
+started yet, are dropped.
 
 Coefficient stream
 ------------------
@@ -343,7 +345,12 @@ has left the chain. ``DONE`` is set when ``BUSY`` falls. ``SAT`` and
 ``SINGULAR`` are set when a flags word of a tone of the update has the
 bit. ``irq`` is high while ``STATUS`` bits 2:1 AND ``IRQ_ENABLE`` bits 2:1
 are not zero; it follows ``STATUS`` through a synchronizer and one ``aclk``
-flop, so it lags a change by up to three ``aclk`` cycles.
+flop, so it lags a change by up to four ``aclk`` cycles. When a W1C write
+and the setting of the same bit meet in one cycle, the bit is set.
+
+A strobe is judged against the state at the start of its cycle: a drain
+whose last beat is accepted in that cycle is still running, and a bank whose
+last half is written in that cycle is not yet complete.
 
 When a write and a read reach the AXI slave in the same cycle, the write is
 served first. The slave serves one transaction at a time, so the order of
@@ -383,7 +390,9 @@ either domain is in reset.
      - Everything returns to reset values.
 
 The minimum length covers two edges of each clock in the other domain's
-synchronizer and the bridge's clearing, with margin. A transfer that starts
+synchronizer and the bridge's clearing, with margin. A register write whose
+request was raised less than one ``aclk`` cycle before ``aresetn`` is asserted
+may still be performed once; no access is ever performed twice. A transfer that starts
 in the first ``aclk`` cycle after a release waits for ``awready`` or
 ``arready`` and then completes normally. In ``test_mode`` the synchronizers
 are bypassed and both resets act directly.

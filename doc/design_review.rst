@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. A second review of the
+plan followed. Each finding below was shown with a failing case. The table
+gives the fix that the specification now carries and the test or run that
+covers it. A row stays open until its test has been run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - START leaves request and acknowledge at 1 in the bridge; a core reset
+       alone clears acknowledge, and after release the ``clk`` half repeats
+       the START write into the reset bank. An ``aresetn`` pulse one cycle
+       into a write makes a phantom access of address 0.
+     - high
+     - Each reset reaches the other domain, both bridge halves are cleared
+       while either domain is in reset, the slave holds its ready signals
+       low while the core is in reset and ends an accepted transfer with
+       SLVERR.
+     - bench run ``resets``; bridge unit test
+   * - DR-2
+     - ``irq`` was timed as an ``aclk`` output but raised in ``clk`` with no
+       synchronizer.
+     - medium
+     - The interrupt level passes through ``pce_sync`` and one ``aclk``
+       flop; the crossing is listed with its bound.
+     - bench run ``irq``; crossings check at the top
+   * - DR-3
+     - Batch 40 with ``est_last`` on beat 511 is dropped, and every later
+       batch lands 16 tones early.
+     - high
+     - A framing error ends the update with ``FRAME_ERR`` and an interrupt;
+       beats are discarded and counted until the next start.
+     - bench run ``framing``
+   * - DR-4
+     - The last tone of a linear update is still back-substituting when the
+       first tone of a modulo update enters the chain.
+     - medium
+     - Mode, order, scaling and count are latched at the start; an update
+       starts only once the chain is empty.
+     - bench run ``updates``
+   * - DR-5
+     - The ordered identity was flagged SINGULAR; a small diagonal and an
+       out-of-range norm saturated without SAT.
+     - medium
+     - SINGULAR from a final diagonal of zero; SAT from every saturation.
+     - bench run ``numeric``; model self-test
+   * - DR-6
+     - Tile 3 must hold 19 elements in transit with 3 free entries and no
+       link write port.
+     - high
+     - Two link input buffers a tile (pivot, row and vector queues), sized by
+       the schedule model, with overflow assertions.
+     - schedule model; assertions in every run
+   * - DR-7
+     - 62% at the top and 7 mm2 cannot both hold with the planned content.
+     - high
+     - Utilization targets are minimums; above 7 mm2 the outline is the
+       7 mm2 2:1 rectangle and the top runs denser.
+     - utilization check at both levels at freeze
+   * - DR-8
+     - At ``M = 1`` tile 0 needs 599 cycles a tone.
+     - medium
+     - ``M`` is chosen among values that meet 400 cycles a tone.
+     - bench figure ``tone_cycles``
+   * - DR-9
+     - Metal5 over the feeder strip has 247 tracks, not 283, less the straps;
+       SRAM input hold reaches 1.2 ns.
+     - medium
+     - About 60 bits of the symbol bus stay in the north band; SRAM input
+       hold is budgeted at 1.2 ns.
+     - top global-route congestion map; hold at the fast corner
+   * - R2-1
+     - A 1+1j LSB pivot gives a truncated root of 1, and row 0 of ``Q^H`` has
+       norm 1.414.
+     - high
+     - The energy is shifted left by an even count before the root, so the
+       root has 16 significant bits; only the stored norm is shifted back.
+     - model self-test; bench run ``numeric``
+   * - R2-2
+     - A reset of one domain lets a toggle reach the other half before the
+       reset copy does, inventing an access or an OKAY for a lost write.
+     - high
+     - Reset copies act as synchronous clears; toggle synchronizers have two
+       more flops than the copies.
+     - bridge unit test; bench run ``resets``
+   * - R2-3
+     - After an aborted update, undrained batches and a restarted stream put
+       later batches on the wrong tones with no error.
+     - high
+     - ``est_first`` and ``coef_first`` mark the first batch of an update;
+       estimates are discarded after a start until ``est_first``.
+     - bench run ``framing``
+   * - R2-4
+     - With ``r_ii = 4``, ``r_ij = 6`` and ``r_jj = 0.5`` the scaled sum is cut
+       to 16 bits, saturates, and ``X_ij`` is -2.0 instead of -3.0.
+     - medium
+     - ``X`` is formed from ``U``: ``X_ij = -sum U_ik X_kj``, one rounded sum of
+       exact products, which gives -3.0.
+     - model self-test
+   * - R2-5
+     - A reordered identity saturates the reciprocal of a passing zero pivot
+       and sets SAT on an exact result.
+     - medium
+     - Only the reciprocal of a final diagonal sets SAT.
+     - bench run ``numeric``
