@@ -1,0 +1,16 @@
+# Tool settings for the make flow
+
+GATESYN ?= /usr/local/bin/gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= /usr/local/bin/poppy
+EQCHECK ?= /usr/local/bin/eqcheck
+
+TOOL_THREADS ?= 4
+
+# synthesis
+SYNTH_SCRIPT = $(PROJECT_ROOT)/tools/synth.tcl
+SYNTH_CMD = $(GATESYN) $(SYNTH_SCRIPT)
+
+# place and route through the flow scripts
+export OPENROAD_EXE = $(LAYPNR)
+PNR_CMD = $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit
