@@ -1,0 +1,104 @@
+# Lehigh-PCE build
+
+PROJECT_ROOT := $(abspath .)
+BUILD_DIR ?= $(PROJECT_ROOT)/build/flow
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+include tools/tools.mk
+
+export PROJECT_ROOT BUILD_DIR NUM_CORES
+
+# RTL file lists, taken from the design files
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+TILE_RTL ?= $(call design_files,pce_tile)
+TOP_RTL ?= $(call design_files,pce_top)
+
+# kit views
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_LEF = $(PLATFORM_DIR)/lef/$(SRAM).lef
+SRAM_SLOW_LIB = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_IOPad*
+
+# tile views for the top
+TILE_VIEWS = $(BUILD_DIR)/pce_tile/views
+
+# one flow call for a level and its stage targets
+orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD_DIR)/$(1) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	-o $(BUILD_DIR)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
+	-o $(BUILD_DIR)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc
+results = $(BUILD_DIR)/$(1)/results/ihp-sg13g2/$(1)/base
+
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile finish-tile views-tile
+.PHONY: synth-top floorplan-top place-top cts-top route-top finish-top
+.PHONY: early early-tile early-top check-floorplan
+
+# synthesis of a level, then its netlist into the flow's results
+define synth_level
+	mkdir -p $(BUILD_DIR)/$(1)/synth $(call results,$(1)) $(BUILD_DIR)/$(1)/logs/ihp-sg13g2/$(1)/base
+	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD_DIR)/$(1)/synth SYNTH_FILES="$(2)" SYNTH_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc \
+	SYNTH_BLACKBOXES="$(3)" SYNTH_MACRO_LEFS="$(4)" SYNTH_MACRO_LIBS="$(5)" SYNTH_RESETS="$(6)" \
+	SYNTH_STDCELL_LIB=$(SLOW_LIB) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(NUM_CORES) \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+	$(SYNTH_CMD) 2>&1 | tee $(BUILD_DIR)/$(1)/synth/synth.log
+	cp -p $(BUILD_DIR)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
+	cp -p $(PROJECT_ROOT)/constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
+	rm -f $(call results,$(1))/1_synth.odb $(call results,$(1))/1_synth.sdc
+	$(call orfs,$(1)) synth
+endef
+
+synth-tile:
+	$(call synth_level,pce_tile,$(TILE_RTL),,,,rst_n)
+
+synth-top:
+	$(call synth_level,pce_top,$(TOP_RTL),pce_tile,$(SRAM_LEF) $(TILE_VIEWS)/pce_tile.lef,$(SRAM_SLOW_LIB) $(TILE_VIEWS)/pce_tile_slow.lib,rst_n aresetn)
+
+# layout stages, each database also written as DEF
+stage_db_floorplan = 2_floorplan
+stage_db_place = 3_place
+stage_db_cts = 4_cts
+stage_db_route = 5_route
+stage_db_finish = 6_final
+define layout_stage
+	$(call orfs,$(1)) $(2)
+	ODB_FILE=$(call results,$(1))/$(stage_db_$(2)).odb DEF_FILE=$(call results,$(1))/$(stage_db_$(2)).def \
+	$(PNR_CMD) flow/scripts/write_def.tcl
+endef
+
+floorplan-tile place-tile cts-tile route-tile finish-tile: %-tile:
+	$(call layout_stage,pce_tile,$*)
+
+floorplan-top place-top cts-top route-top finish-top: %-top:
+	$(call layout_stage,pce_top,$*)
+
+# tile abstract: LEF and one Liberty a corner, each in its own session
+views-tile:
+	mkdir -p $(TILE_VIEWS)
+	for corner in slow typ fast; do \
+	  RESULTS=$(call results,pce_tile) VIEWS=$(TILE_VIEWS) CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LEVEL_SDC=$(PROJECT_ROOT)/constraints/pce_tile.sdc \
+	  $(PNR_CMD) flow/scripts/write_views.tcl || exit 1; \
+	done
+
+# constraint and tap checks on the placed layouts
+early: early-tile early-top
+
+early-tile:
+	signoff run signoff/pce_tile.toml --early $(call results,pce_tile)/3_place.def --out $(BUILD_DIR)/early_tile
+
+early-top:
+	signoff run signoff/pce_top.toml --early $(call results,pce_top)/3_place.def --out $(BUILD_DIR)/early_top
+
+# floorplan and scan targets on the placed layouts
+CHECK_LEFS_pce_tile = $(TECH_LEF) $(SC_LEF)
+CHECK_LEFS_pce_top = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pce_tile.lef
+check_level = LEVEL=$(1) DEF=$(2) CONFIG=flow/$(1)/config.mk LEFS="$(CHECK_LEFS_$(1))" $(PNR_CMD) scripts/check_floorplan.tcl
+
+check-floorplan:
+	$(call check_level,pce_tile,$(call results,pce_tile)/3_place.def)
+	$(call check_level,pce_top,$(call results,pce_top)/3_place.def)

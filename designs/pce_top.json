@@ -1,0 +1,84 @@
+{
+  "top": "pce_top",
+  "files": [
+    "rtl/pce_pkg.sv",
+    "rtl/pce_mul.sv",
+    "rtl/pce_sqrt.sv",
+    "rtl/pce_recip.sv",
+    "rtl/pce_bnd.sv",
+    "rtl/pce_rot.sv",
+    "rtl/pce_rf.sv",
+    "rtl/pce_lbuf.sv",
+    "rtl/pce_tctl.sv",
+    "rtl/pce_tile.sv",
+    "rtl/pce_cgate.sv",
+    "rtl/pce_sync.sv",
+    "rtl/pce_sram.sv",
+    "rtl/pce_feeder.sv",
+    "rtl/pce_writer.sv",
+    "rtl/pce_scaler.sv",
+    "rtl/pce_seq.sv",
+    "rtl/pce_axil.sv",
+    "rtl/pce_cdc.sv",
+    "rtl/pce_regs.sv",
+    "rtl/pce_pass.sv",
+    "rtl/pce_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    },
+    {
+      "port": "aclk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pce_top_tb",
+    "files": [
+      "tb/pce_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/pce_top/config.mk",
+    "sdc": [
+      "constraints/pce_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,72 @@
+# pce_top layout settings
+
+export DESIGN_NAME = pce_top
+export DESIGN_NICKNAME = pce_top
+export PLATFORM = ihp-sg13g2
+
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+TILE_VIEWS = $(BUILD_DIR)/pce_tile/views
+TILE_RESULTS = $(BUILD_DIR)/pce_tile/results/ihp-sg13g2/pce_tile/base
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/pce_top/synth/pce_top.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pce_top.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# macros: the SRAM and the hardened tile
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(TILE_VIEWS)/pce_tile.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(TILE_RESULTS)/6_final.gds
+
+# corners, with the macros' views in each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/pce_tile_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/pce_tile_fast.lib
+
+# floorplan
+export CORE_UTILIZATION = 50
+export TOP_UTILIZATION = 0.62
+export TOP_MAX_AREA = 7000000
+export TOP_MAX_WIDTH = 3741.12
+export TOP_MAX_HEIGHT = 1870.56
+export TILE_CHANNEL = 30
+export TILE_CORRIDOR = 40
+export WRITER_CHANNEL = 80
+export MACRO_HALO = 5
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/layers.tcl
+export PRE_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_CHAINS = 4
+export SCAN_MAX_LENGTH = 2000
+
+# routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+
+# power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0.05
+
+# Pad hold by 0.1 ns, which hold into the SRAMs' inputs needed on this kit.
+export HOLD_SLACK_MARGIN = 0.1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# routing and fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,38 @@
+# Tile abstract views
+
+set corner $::env(CORNER)
+set views $::env(VIEWS)
+set platform $::env(PLATFORM_DIR)
+set corner_lib [dict get {
+    slow sg13g2_stdcell_slow_1p08V_125C.lib
+    typ sg13g2_stdcell_typ_1p20V_25C.lib
+    fast sg13g2_stdcell_fast_1p32V_m40C.lib
+} $corner]
+
+# one corner in this session, so that the view gets that corner's delays
+read_liberty $platform/lib/$corner_lib
+read_db $::env(RESULTS)/6_final.odb
+
+# Drop set_driving_cell, because the model would count the slow library's
+# driver into every arc of the clock port, and the derates, which the top
+# applies to the model's arcs again.
+set source [open $::env(LEVEL_SDC)]
+set text [read $source]
+close $source
+regsub -all -line {^set_driving_cell .*$} $text {} text
+regsub -all -line {^set_timing_derate .*$} $text {} text
+set copy [open $views/pce_tile_views.sdc w]
+puts $copy $text
+close $copy
+
+set ::clock_tree_built 1
+read_sdc $views/pce_tile_views.sdc
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name pce_tile_$corner $views/pce_tile_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/pce_tile.lef
+}
