@@ -5,8 +5,8 @@ package pce_pkg;
   // size and schedule
   localparam int M = 4;
   localparam int PAIR_CYCLES = 12 / M;
-  localparam int SLOT_CYCLES = 360;
-  localparam int ROW_CYCLES = 20;
+  localparam int SLOT_CYCLES = 389;
+  localparam int ROW_CYCLES = 34;
 
   // batch and bank layout
   localparam int TONES_PER_BATCH = 16;
