@@ -320,7 +320,7 @@ class Tile:
 
 
 class Simulation:
-    def __init__(self, m, slot_cycles, row_cycles, mode, slots, pivot_rule="oldest"):
+    def __init__(self, m, slot_cycles, row_cycles, mode, slots, pivot_rule="high"):
         self.m = m
         self.cycles = op_cycles(m)
         self.slot_cycles = slot_cycles
@@ -661,7 +661,7 @@ def slot_pattern(tones, gaps):
     return slots
 
 
-def simulate(m, slot_cycles, row_cycles, mode, tones, gaps, pivot_rule="oldest", planted=None):
+def simulate(m, slot_cycles, row_cycles, mode, tones, gaps, pivot_rule="high", planted=None):
     sim = Simulation(m, slot_cycles, row_cycles, mode, slot_pattern(tones, gaps), pivot_rule)
     record = sim.run()
     note = None
@@ -905,7 +905,7 @@ def main():
     parser.add_argument("--row-cycles", type=int)
     parser.add_argument("--tones", type=int, default=40)
     parser.add_argument("--mode", choices=["linear", "modulo", "both"], default="both")
-    parser.add_argument("--pivot-rule", choices=["oldest", "high"], default="oldest")
+    parser.add_argument("--pivot-rule", choices=["oldest", "high"], default="high")
     parser.add_argument("--plant-clash", choices=["unit", "entry"])
     parser.add_argument("--search", action="store_true", help="find the smallest slot per M")
     parser.add_argument("--search-tones", type=int, default=10)
