@@ -276,7 +276,7 @@ Registers
 ---------
 
 The register bank is reached through AXI4-Lite on ``aclk`` with 12-bit byte
-addresses and 32-bit data. Bits not listed read 0 and ignore writes. Write
+addresses and 32-bit data. Address bits 1:0 are ignored. Bits not listed read 0 and ignore writes. Write
 strobes are honoured byte by byte. An access to an address not listed ends
 with SLVERR (``2'b10``) and read data 0, and a write there changes nothing.
 Writes to read-only registers are ignored and end with OKAY.
@@ -341,7 +341,8 @@ Writes to read-only registers are ignored and end with OKAY.
 A write of ``START`` while ``BUSY`` is high is ignored. ``MODE``, ``SCALE``,
 ``COUNT`` and ``ORDER`` may be written at any time and take effect at the
 next start. ``BUSY`` is high from a start until the last tone of the update
-has left the chain. ``DONE`` is set when ``BUSY`` falls. ``SAT`` and
+has left the chain. ``DONE`` is set when ``BUSY`` falls, also after a
+framing error, which then leaves both ``DONE`` and ``FRAME_ERR`` set. ``SAT`` and
 ``SINGULAR`` are set when a flags word of a tone of the update has the
 bit. ``irq`` is high while ``STATUS`` bits 2:1 AND ``IRQ_ENABLE`` bits 2:1
 are not zero; it follows ``STATUS`` through a synchronizer and one ``aclk``
@@ -377,7 +378,9 @@ either domain is in reset.
        values and the output banks are empty. ``est_ready`` and
        ``coef_valid`` are low. The AXI slave keeps running, holds
        ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low, and ends
-       a transfer it had already accepted with SLVERR (read data 0).
+       a transfer it had already accepted with SLVERR (read data 0), unless
+       the core had performed its access before the reset reached the
+       bridge, in which case it ends with OKAY.
    * - ``aresetn`` alone
      - 80 ns
      - The AXI slave and the bridge return to reset values; a transfer in
