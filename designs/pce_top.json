@@ -62,8 +62,9 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/pce_model_pkg.sv",
   "macros": [
+    "pce_tile",
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
