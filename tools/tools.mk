@@ -14,3 +14,7 @@ SYNTH_CMD = $(GATESYN) $(SYNTH_SCRIPT)
 # place and route through the flow scripts
 export OPENROAD_EXE = $(LAYPNR)
 PNR_CMD = $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit
+
+# simulation runs of the testbench
+SIM_CMD = $(POPPY) sim --threads $(TOOL_THREADS)
+export SIM_CMD
