@@ -52,13 +52,24 @@
   "bench": {
     "top": "pce_top_tb",
     "files": [
+      "model/pce_model_pkg.sv",
+      "tb/pce_tb_pkg.sv",
       "tb/pce_top_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=modulo",
+      "+test=updates",
+      "+test=axi",
+      "+test=stalls",
+      "+test=strobes",
+      "+test=framing",
+      "+test=numeric",
+      "+test=resets",
+      "+test=irq"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,61 @@
+# Verification targets
+
+VERILATOR ?= verilator
+VERIFY_DIR = $(PROJECT_ROOT)/build/verify
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+UNITS = pce_mul pce_sqrt pce_recip pce_bnd pce_rot
+
+unit_files_pce_mul = rtl/pce_mul.sv
+unit_files_pce_sqrt = rtl/pce_sqrt.sv
+unit_files_pce_recip = rtl/pce_recip.sv
+unit_files_pce_bnd = rtl/pce_mul.sv rtl/pce_sqrt.sv rtl/pce_recip.sv rtl/pce_bnd.sv
+unit_files_pce_rot = rtl/pce_pkg.sv rtl/pce_mul.sv rtl/pce_rot.sv
+CHAIN_FILES = rtl/pce_pkg.sv rtl/pce_mul.sv rtl/pce_sqrt.sv rtl/pce_recip.sv rtl/pce_bnd.sv \
+	rtl/pce_rot.sv rtl/pce_rf.sv rtl/pce_lbuf.sv rtl/pce_tctl.sv rtl/pce_tile.sv rtl/pce_cgate.sv \
+	tb/models/sg13g2_slgcp_1.v model/pce_model_pkg.sv tests/unit/tb_pce_chain.sv
+
+verilate = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) \
+	--top-module $(1) --Mdir $(VERIFY_DIR)/$(1) -o $(1) $(2) > $(VERIFY_DIR)/$(1).build.log 2>&1 \
+	|| { tail -20 $(VERIFY_DIR)/$(1).build.log; exit 1; }
+
+.PHONY: model unit chain bench function mutants ci
+
+# schedule model and reference-model self-test
+model:
+	mkdir -p $(VERIFY_DIR)
+	python3 model/schedule.py --tones 40 --mode both
+	$(call verilate,tb_model,model/pce_model_pkg.sv model/tests/tb_model.sv)
+	$(VERIFY_DIR)/tb_model/tb_model | tee $(VERIFY_DIR)/tb_model.log | tail -3
+	grep -q "MODEL SELF-TEST PASS" $(VERIFY_DIR)/tb_model.log
+
+# unit testbenches of the arithmetic
+unit:
+	mkdir -p $(VERIFY_DIR)
+	@for unit in $(UNITS); do \
+	  echo "unit $$unit"; \
+	  $(MAKE) --no-print-directory unit-$$unit || exit 1; \
+	done
+
+unit-%:
+	$(call verilate,tb_$*,$(unit_files_$*) tests/unit/tb_$*.sv)
+	$(VERIFY_DIR)/tb_$*/tb_$* | tee $(VERIFY_DIR)/tb_$*.log | grep -E "^(PASS|FAIL)"
+	grep -q "^PASS" $(VERIFY_DIR)/tb_$*.log
+
+# four-tile chain against the reference model
+chain:
+	mkdir -p $(VERIFY_DIR)
+	$(call verilate,tb_pce_chain,$(CHAIN_FILES))
+	$(VERIFY_DIR)/tb_pce_chain/tb_pce_chain | tee $(VERIFY_DIR)/tb_pce_chain.log | tail -3
+	grep -q "^BENCH PASS" $(VERIFY_DIR)/tb_pce_chain.log
+
+# top-level testbench, every run
+bench:
+	tests/run_bench.sh verilator
+
+# sign-off's function checks at both levels
+function:
+	signoff run signoff/pce_tile.toml --only lock,design,bench --out $(PROJECT_ROOT)/build/signoff/function_tile
+	signoff run signoff/pce_top.toml --only lock,design,bench --out $(PROJECT_ROOT)/build/signoff/function_top
+
+mutants:
+	signoff run signoff/pce_top.toml --only mutants --out $(PROJECT_ROOT)/build/signoff/mutants_top
