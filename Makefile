@@ -34,9 +34,9 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/
 	-o $(BUILD_DIR)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc
 results = $(BUILD_DIR)/$(1)/results/ihp-sg13g2/$(1)/base
 
-.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile finish-tile views-tile
-.PHONY: synth-top floorplan-top place-top cts-top route-top finish-top
-.PHONY: early early-tile early-top check-floorplan
+.PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile finish-tile views-tile
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top
+.PHONY: early early-tile early-top check-floorplan images
 
 # synthesis of a level, then its netlist into the flow's results
 define synth_level
@@ -62,6 +62,7 @@ synth-top:
 stage_db_floorplan = 2_floorplan
 stage_db_place = 3_place
 stage_db_cts = 4_cts
+stage_db_grt = 5_1_grt
 stage_db_route = 5_route
 stage_db_finish = 6_final
 define layout_stage
@@ -70,17 +71,18 @@ define layout_stage
 	$(PNR_CMD) flow/scripts/write_def.tcl
 endef
 
-floorplan-tile place-tile cts-tile route-tile finish-tile: %-tile:
+floorplan-tile place-tile cts-tile grt-tile route-tile finish-tile: %-tile:
 	$(call layout_stage,pce_tile,$*)
 
-floorplan-top place-top cts-top route-top finish-top: %-top:
+floorplan-top place-top cts-top grt-top route-top finish-top: %-top:
 	$(call layout_stage,pce_top,$*)
 
 # tile abstract: LEF and one Liberty a corner, each in its own session
+ABSTRACT_SOURCE ?= 6_final
 views-tile:
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typ fast; do \
-	  RESULTS=$(call results,pce_tile) VIEWS=$(TILE_VIEWS) CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RESULTS=$(call results,pce_tile) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEWS=$(TILE_VIEWS) CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LEVEL_SDC=$(PROJECT_ROOT)/constraints/pce_tile.sdc \
 	  $(PNR_CMD) flow/scripts/write_views.tcl || exit 1; \
 	done
@@ -89,10 +91,10 @@ views-tile:
 early: early-tile early-top
 
 early-tile:
-	signoff run signoff/pce_tile.toml --early $(call results,pce_tile)/3_place.def --out $(BUILD_DIR)/early_tile
+	signoff run signoff/pce_tile.toml -D build=$(BUILD_DIR) --early $(call results,pce_tile)/3_place.def --out $(BUILD_DIR)/early_tile
 
 early-top:
-	signoff run signoff/pce_top.toml --early $(call results,pce_top)/3_place.def --out $(BUILD_DIR)/early_top
+	signoff run signoff/pce_top.toml -D build=$(BUILD_DIR) --early $(call results,pce_top)/3_place.def --out $(BUILD_DIR)/early_top
 
 # floorplan and scan targets on the placed layouts
 CHECK_LEFS_pce_tile = $(TECH_LEF) $(SC_LEF)
@@ -102,3 +104,12 @@ check_level = LEVEL=$(1) DEF=$(2) CONFIG=flow/$(1)/config.mk LEFS="$(CHECK_LEFS_
 check-floorplan:
 	$(call check_level,pce_tile,$(call results,pce_tile)/3_place.def)
 	$(call check_level,pce_top,$(call results,pce_top)/3_place.def)
+
+# pictures of the placed layouts
+OPENROAD ?= openroad
+layout_image = QT_QPA_PLATFORM=offscreen DEF=$(call results,$(1))/3_place.def LEFS="$(CHECK_LEFS_$(1))" \
+	IMAGE=doc/images/$(1)_placed.png IMAGE_WIDTH=$(2) $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
+
+images:
+	$(call layout_image,pce_tile,360)
+	$(call layout_image,pce_top,1000)

@@ -3,7 +3,8 @@
 source /opt/signoff/sdc.tcl
 
 # Take the mode from SIGNOFF_MODE. Without it (the layout flow) the func clocks
-# apply and scan_en and test_mode stay free, so that shift paths get hold repair.
+# apply, test_mode is held low and scan_en stays free, so that shift paths get
+# hold repair.
 set mode func
 set held 0
 if {[info exists ::SIGNOFF_MODE]} {
@@ -40,6 +41,11 @@ if {$held && !$shift} {
 } elseif {$held && $shift} {
     # Hold test_mode in shift mode, which has scan_en free.
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Hold test_mode low in the layout flow. It is static in every mode, and
+    # left free it times the reset bypass from its north pin across the die.
+    # scan_en stays free, so that shift paths still get hold repair.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # drivers and loads

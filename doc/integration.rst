@@ -7,9 +7,11 @@ Constraints
 The constraints are ``constraints/pce_top.sdc`` and
 ``constraints/pce_tile.sdc``. Each reads its mode from ``SIGNOFF_MODE``
 (``func`` or ``shift``). Without it, as in the layout flow, the func clocks
-apply and ``scan_en`` and ``test_mode`` are left free, so that shift paths
-get hold repair. Port delays count from the mean clock arrival at the
-registers, through ``at_mean_arrival``.
+apply and ``scan_en`` is left free, so that shift paths get hold repair. The
+top's flow holds ``test_mode`` low, because it is static in every mode and,
+left free, it times the reset bypass from its north pin across the die. Port
+delays count from the mean clock arrival at the registers, through
+``at_mean_arrival``.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +89,123 @@ register:
    * - ``rst_n``, ``aresetn``
      - port
      - the reset synchronizers (every reset pin in test mode)
+
+Floorplan
+---------
+
+The top outline is the 2:1 rectangle of the 7 mm2 limit, 3,741.12 x
+1,870.56 um, because the cells and macros at 62% would need more. Its core
+leaves 10.08 um at each side and two rows (7.56 um) at the bottom and top,
+which gives 3,720.96 x 1,852.20 um. The tile's outline is derived from that
+core. From south to north the core holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - height (um)
+   * - lower output strip
+     - 118.78
+   * - writer channel
+     - 80.00
+   * - upper output strip
+     - 118.78
+   * - gap to the tile row
+     - 30.00
+   * - tile row
+     - H
+   * - north band
+     - 110 or more
+   * - feeder strip
+     - 118.78
+
+The gap below the tile row is a single channel, because the upper strip's
+pins face the writer channel and its north edge has none. The north band
+keeps at least 110 um, since it holds the feeder, the sequencer, the
+register bank and bridge, both pass-through stages (536 registers) and 60
+bits of the symbol bus. The tile's die height is therefore at most 1,852.20 -
+3 x 118.78 - 80 - 30 - 110 = 1,275.86 um (``TILE_HEIGHT``), which is 333 rows
+and a die of 1,273.86 um.
+
+Across, four tiles, three 30 um channels and two 40 um corridors must fit
+in 3,720.96 um, so a tile is at most (3,720.96 - 170) / 4 = 887.74 um wide
+(``TILE_MAX_WIDTH``). It must also cover its 784.48 um output RAM
+(``TILE_MIN_WIDTH``). The tile's floorplan takes the height and sizes the
+width from the synthesized cell area at 64%. Where that width passes the
+limit, the tile is held at the limit and runs denser, and the floorplan
+warns (FLW-913).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile outline
+     - value
+   * - cell area (LEF, before scan)
+     - 708,971 um2
+   * - core
+     - 872.16 x 1,258.74 um
+   * - die
+     - 887.52 x 1,273.86 um
+   * - aspect (height over width)
+     - 1.44
+   * - utilization at the floorplan
+     - 64.6%
+
+Note that the tile row has 0.9 um left across. Any growth of the tile's
+cell area now raises its utilization instead of its width.
+
+Top placement
+-------------
+
+The top's floorplan and placement hooks place these groups of cells. Each
+is found by query, from the SRAM outputs, the symbol bus ports or the macro
+positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - place
+   * - read data registers of each SRAM (64 a macro)
+     - four rows (``CAPTURE_ROWS``) along the macro's data-out edge, outside
+       its 5 um halo
+   * - pass-through stage one and its input buffers
+     - the middle gap of the feeder strip and the band below it
+   * - pass-through stage two and its output buffers
+     - the east gap of the feeder strip and the band below it
+   * - tile channels
+     - soft blockages, kept clear of logic
+
+The macro placer's soft blockages are removed, since every macro is placed
+by the floorplan and those blockages would cover the read data rows and the
+north band's ends. The symbol bus port buffers are moved onto their stage
+registers after global placement. The top then repairs setup once after
+detailed placement.
+
+Bit n of ``sym_in`` and ``sym_out`` share one lane. Bits 0 to 59 run in the
+north band on the 30 tracks just below the feeder strip's halo, on Metal3
+and Metal5. Bits 60 to 267 run on Metal5 over the feeder strip, on tracks
+that the SRAM straps leave free. Each SRAM has one VSS and one VDD strap on
+Metal5 for each of its supply zones, which leaves 252 free tracks over the
+strip.
+
+Clock tree
+----------
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+and each is then put on the leaf net of its own read data registers, so
+that the macro and its capture registers see one edge. That leaf's driver
+is then made a ``sg13g2_buf_16`` (``SRAM_CLOCK_BUFFER``), because the macro's
+clock pin slowed a small leaf buffer by about 0.4 ns and made the read late. The tiles' timing
+views give their clock insertion delay, which the tree builder counts when
+it balances. It reaches the tile clock pins at about 1.0 ns, and its report
+of 1.7 ns of skew (latencies of 0.93 to 2.62 ns) includes that delay. Flat
+timing across the levels has not been run, so the balance between the
+tiles' registers and the top's is not yet checked.
+
+Tile views
+----------
+
+Until the tile is routed, ``make views-tile ABSTRACT_SOURCE=5_1_grt`` writes
+its LEF and Liberty views from the global route, timed by estimated
+parasitics. Top timing from those views is an estimate.

@@ -2,7 +2,12 @@ Runs
 ====
 
 Each row is one run of a flow stage or of sign-off. A record (``.rst`` beside
-this file) exists for each run that decided something.
+this file) exists for each run that decided something. Slacks are at the
+slow corner with 5% OCV and the SDC's uncertainties, hold the worst of both
+corners. Placement hold is before the clock tree. Overflow is the global
+router's, in tracks over its derated capacity. The RTL changed during these
+runs, and each row names its snapshot. Top figures rest on the tile's
+global-route views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -17,3 +22,193 @@ this file) exists for each run that decided something.
      - overflow
      - DRC
      - area
+   * - 01
+     - pce_tile
+     - uncommitted
+     - floorplan, first snapshot, 1,245.8 um high (FLW-0912)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 01
+     - pce_tile
+     - uncommitted
+     - placement, first snapshot
+     - +0.364
+     - 0
+     - +0.088
+     -
+     -
+     - 772,356 um2 (71%)
+   * - 01
+     - pce_tile
+     - uncommitted
+     - global route, first snapshot
+     - +0.319
+     - 0
+     - +0.062
+     - 3
+     - not run
+     - 798,454 um2 (73%)
+   * - 01
+     - pce_tile
+     - uncommitted
+     - placement, second snapshot
+     - +0.367
+     - 0
+     - +0.087
+     -
+     -
+     - 784,153 um2 (71%)
+   * - 01
+     - pce_tile
+     - uncommitted
+     - global route, second snapshot
+     - +0.602
+     - 0
+     - +0.074
+     - 3
+     - not run
+     - 814,680 um2 (74%)
+   * - 01
+     - pce_tile
+     - uncommitted
+     - placement, third snapshot
+     - +0.417
+     - 0
+     - +0.101
+     -
+     -
+     - 785,398 um2 (72%)
+   * - 01
+     - pce_tile
+     - uncommitted
+     - clock tree, third snapshot
+     - +0.532
+     - 0
+     - +0.054
+     -
+     -
+     - 810,309 um2 (74%)
+   * - 01
+     - pce_tile
+     - uncommitted
+     - global route, third snapshot
+     - +0.634
+     - 0
+     - +0.065
+     - 3
+     - not run
+     - 815,281 um2 (74%)
+   * - 01
+     - pce_tile
+     - uncommitted
+     - early sign-off on the third placement, PARTIAL (lock, sdc, constrained and exceptions pass)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 02
+     - pce_top
+     - uncommitted
+     - placement, first snapshot, first try
+     - -0.167
+     - -0.614
+     - -0.677
+     -
+     -
+     - 5,989,867 um2 (87%)
+   * - 02
+     - pce_top
+     - uncommitted
+     - placement, second snapshot
+     - +0.371
+     - 0
+     - -0.677
+     -
+     -
+     - 6,015,787 um2 (87%)
+   * - 02
+     - pce_top
+     - uncommitted
+     - clock tree, second snapshot
+     - -0.006
+     - -0.006
+     - +0.055
+     -
+     -
+     - 6,072,645 um2 (88%)
+   * - 02
+     - pce_top
+     - uncommitted
+     - placement, third snapshot
+     - +0.333
+     - 0
+     - -0.676
+     -
+     -
+     - 6,021,918 um2 (87%)
+   * - 02
+     - pce_top
+     - uncommitted
+     - clock tree, third snapshot, SRAM leaf as built
+     - -0.087
+     - -0.435
+     - +0.062
+     -
+     -
+     - 6,065,783 um2 (88%)
+   * - 02
+     - pce_top
+     - uncommitted
+     - clock tree, third snapshot, SRAM leaf driver upsized
+     - +0.197
+     - 0
+     - -0.006
+     -
+     -
+     - 6,065,614 um2 (88%)
+   * - 02
+     - pce_top
+     - uncommitted
+     - early sign-off on the third placement, PARTIAL (lock, sdc, constrained and exceptions pass)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 03
+     - pce_top
+     - uncommitted
+     - global route, first snapshot, derate 0.1
+     - -0.045
+     - -0.146
+     - -0.051
+     - 1,576
+     - not run
+     - 6,046,881 um2 (88%)
+   * - 03
+     - pce_top
+     - uncommitted
+     - global route, second snapshot, failed (GRT-0116), unrepaired
+     - -0.820
+     - -4.803
+     - -0.099
+     - 2,149
+     - not run
+     - 6,072,645 um2 (88%)
+   * - 03
+     - pce_top
+     - uncommitted
+     - global route, third snapshot, failed (GRT-0116), unrepaired
+     - -0.541
+     - -3.773
+     - -0.257
+     - 1,706
+     - not run
+     - 6,065,614 um2 (88%)

@@ -1,10 +1,14 @@
 include = "signoff/pce_tile.limits.toml"
 design = "designs/pce_tile.json"
 
+# the flow's build folder (make BUILD_DIR); -D build=FOLDER for another
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/pce_tile/synth/pce_tile.v"
-def = "build/flow/pce_tile/results/ihp-sg13g2/pce_tile/base/6_final.def"
-gds = "build/flow/pce_tile/results/ihp-sg13g2/pce_tile/base/6_final.gds"
+synth = "$build/pce_tile/synth/pce_tile.v"
+def = "$build/pce_tile/results/ihp-sg13g2/pce_tile/base/6_final.def"
+gds = "$build/pce_tile/results/ihp-sg13g2/pce_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,14 @@
 include = "signoff/pce_top.limits.toml"
 design = "designs/pce_top.json"
 
+# the flow's build folder (make BUILD_DIR); -D build=FOLDER for another
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/pce_top/synth/pce_top.v"
-def = "build/flow/pce_top/results/ihp-sg13g2/pce_top/base/6_final.def"
-gds = "build/flow/pce_top/results/ihp-sg13g2/pce_top/base/6_final.gds"
+synth = "$build/pce_top/synth/pce_top.v"
+def = "$build/pce_top/results/ihp-sg13g2/pce_top/base/6_final.def"
+gds = "$build/pce_top/results/ihp-sg13g2/pce_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,9 +23,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "pce_tile"
-lef = "build/flow/pce_tile/views/pce_tile.lef"
-gds = "build/flow/pce_tile/results/ihp-sg13g2/pce_tile/base/6_final.gds"
-lib = { slow = "build/flow/pce_tile/views/pce_tile_slow.lib", typical = "build/flow/pce_tile/views/pce_tile_typ.lib", fast = "build/flow/pce_tile/views/pce_tile_fast.lib" }
+lef = "$build/pce_tile/views/pce_tile.lef"
+gds = "$build/pce_tile/results/ihp-sg13g2/pce_tile/base/6_final.gds"
+lib = { slow = "$build/pce_tile/views/pce_tile_slow.lib", typical = "$build/pce_tile/views/pce_tile_typ.lib", fast = "$build/pce_tile/views/pce_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -20,10 +20,15 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 # floorplan
 export CORE_UTILIZATION = 64
 export TILE_UTILIZATION = 0.64
-export TILE_ASPECT = 1.1
+
+# outline limits from the top's tile row and output RAM column
+export TILE_HEIGHT = 1275.8
+export TILE_MIN_WIDTH = 784.48
+export TILE_MAX_WIDTH = 887.7
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_tile.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/layers.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.3
 export PRE_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export SCAN_CHAINS = 4
 export SCAN_MAX_LENGTH = 2000

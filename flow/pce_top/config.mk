@@ -4,7 +4,7 @@ export DESIGN_NAME = pce_top
 export DESIGN_NICKNAME = pce_top
 export PLATFORM = ihp-sg13g2
 
-FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 TILE_VIEWS = $(BUILD_DIR)/pce_tile/views
 TILE_RESULTS = $(BUILD_DIR)/pce_tile/results/ihp-sg13g2/pce_tile/base
@@ -39,7 +39,12 @@ export MACRO_HALO = 5
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/layers.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.1
 export PRE_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/regions_top.tcl
+export SRAM_MASTER = $(SRAM)
+export TILE_MASTER = pce_tile
+export CAPTURE_ROWS = 4
 export SCAN_CHAINS = 4
 export SCAN_MAX_LENGTH = 2000
 
@@ -52,9 +57,14 @@ export IO_PLACER_V = Metal4
 # power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 
+# symbol bus pins on the lanes that the grid leaves free
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/symbol_bus.tcl
+export SYMBOL_BAND_BITS = 60
+
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place_top.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.05
 
@@ -65,7 +75,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_off.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts_top.tcl
+export SRAM_CLOCK_BUFFER = sg13g2_buf_16
 
 # routing and fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

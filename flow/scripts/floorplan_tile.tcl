@@ -13,20 +13,34 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
 
-# size the core from utilization, in whole rows and sites
-set core_area [expr {$cell_area / $::env(TILE_UTILIZATION)}]
-set rows [expr {int(ceil(sqrt($core_area * $::env(TILE_ASPECT)) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-puts "Tile floorplan: cell area [format %.0f $cell_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um"
-
 # Keep two rows and sixteen sites outside the core, which leaves the pins
 # and the edge straps clear of the rows.
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
+
+# Take the height from the top's vertical budget, in whole rows, and the
+# width from utilization, in whole sites. A width past the tile row's share
+# is held at that share, and the tile then runs denser.
+set core_area [expr {$cell_area / $::env(TILE_UTILIZATION)}]
+set rows [expr {int(floor(($::env(TILE_HEIGHT) - 2 * $margin_y) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+set widest [expr {int(floor(($::env(TILE_MAX_WIDTH) - 2 * $margin_x) / $site_width))}]
+if {$sites > $widest} {
+    utl::warn FLW 913 "The tile needs $sites sites a row at $::env(TILE_UTILIZATION) utilization, the row allows $widest."
+    set sites $widest
+}
+set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set utilization [expr {100 * $cell_area / ($core_width * $core_height)}]
+puts "Tile floorplan: cell area [format %.0f $cell_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um, die [format %.2f $die_width] x [format %.2f $die_height] um, aspect [format %.3f [expr {$core_height / $core_width}]], utilization [format %.1f $utilization]%"
+
+# The tile must cover its output RAM column.
+if {$die_width < $::env(TILE_MIN_WIDTH)} {
+    utl::error FLW 912 "The tile is [format %.2f $die_width] um wide, narrower than its output RAM ($::env(TILE_MIN_WIDTH) um)."
+}
+
 initialize_floorplan -site [$site getName] \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -72,7 +72,7 @@ proc place_fixed {name x y orientation} {
 set row_left [expr {$core_left + ($core_right - $core_left - $row_width) / 2.0 + $::env(TILE_CORRIDOR)}]
 set lower_strip_bottom $core_bottom
 set upper_strip_bottom [expr {$lower_strip_bottom + $sram_height + $::env(WRITER_CHANNEL)}]
-set tile_bottom [expr {$upper_strip_bottom + $sram_height + 2 * $::env(TILE_CHANNEL)}]
+set tile_bottom [expr {$upper_strip_bottom + $sram_height + $::env(TILE_CHANNEL)}]
 set tile_left {}
 for {set k 0} {$k < 4} {incr k} {
     set x [expr {$row_left + $k * ($tile_width + $::env(TILE_CHANNEL))}]
@@ -154,9 +154,3 @@ place_span_pins north Metal4 {*}[gap 2] [concat [port_bits s_axi_*] [port_bits i
 set middle_from [expr {[lindex $tile_left 1] + ($tile_width + $sram_width) / 2.0 + 5}]
 set middle_to [expr {[lindex $tile_left 2] + ($tile_width - $sram_width) / 2.0 - 5}]
 place_span_pins south Metal4 $middle_from $middle_to [port_bits coef_*]
-
-# Symbol bus across the north band, west to east in the same bit order.
-set band_from [expr {$tile_bottom + $tile_height + 10}]
-set band_to [expr {$feeder_bottom - 10}]
-place_span_pins west Metal3 $band_from $band_to [port_bits sym_in*]
-place_span_pins east Metal3 $band_from $band_to [port_bits sym_out*]

@@ -18,9 +18,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Cross the SRAMs' upright Metal4 supply pins with Metal5 straps, which the
-# core grid does not reach, and tie those to TopMetal1.
+# core grid does not reach, and tie those to TopMetal1. One VSS and one VDD
+# strap serve each supply zone (periphery below 38.8 um, array above 45.5 um),
+# so that the rest of Metal5 over the feeder strip carries the symbol bus.
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -voltage_domains CORE -halo 2
-add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 19.6 -offset 8.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -spacing 5.0 -pitch 60.0 -offset 12.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

@@ -11,7 +11,8 @@ set corner_lib [dict get {
 
 # one corner in this session, so that the view gets that corner's delays
 read_liberty $platform/lib/$corner_lib
-read_db $::env(RESULTS)/6_final.odb
+set source_db $::env(ABSTRACT_SOURCE)
+read_db $::env(RESULTS)/$source_db.odb
 
 # Drop set_driving_cell, because the model would count the slow library's
 # driver into every arc of the clock port, and the derates, which the top
@@ -28,7 +29,15 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $views/pce_tile_views.sdc
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# Extract a routed tile. A tile taken at global route is timed by its routes.
+if {$source_db eq "6_final"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
