@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 include tools/tools.mk
+include verify.mk
 
 export PROJECT_ROOT BUILD_DIR NUM_CORES
 
