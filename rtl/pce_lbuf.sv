@@ -20,15 +20,15 @@ module pce_lbuf
   output logic [31:0] row_data,
   input  logic        row_pop,
 
-  output logic [3:0]  vector_count,
+  output logic [4:0]  vector_count,
   output logic [31:0] vector_data,
   output logic [7:0]  vector_tag,
   input  logic        vector_pop
 );
 
   localparam int PIVOT_DEPTH = 4;
-  localparam int ROW_DEPTH = 16;
-  localparam int VECTOR_DEPTH = 8;
+  localparam int ROW_DEPTH = 24;
+  localparam int VECTOR_DEPTH = 16;
 
   link_tag_t tag;
   logic pivot_push;
@@ -37,10 +37,10 @@ module pce_lbuf
 
   logic [1:0] pivot_write;
   logic [1:0] pivot_read;
-  logic [3:0] row_write;
-  logic [3:0] row_read;
-  logic [2:0] vector_write;
-  logic [2:0] vector_read;
+  logic [4:0] row_write;
+  logic [4:0] row_read;
+  logic [3:0] vector_write;
+  logic [3:0] vector_read;
 
   logic [39:0] pivot_entry [PIVOT_DEPTH];
   logic [31:0] row_entry [ROW_DEPTH];
@@ -75,20 +75,20 @@ module pce_lbuf
       pivot_count <= pivot_count + 3'(pivot_push) - 3'(pivot_pop);
 
       if (row_push) begin
-        row_write <= row_write + 4'd1;
+        row_write <= row_write == 5'(ROW_DEPTH - 1) ? '0 : row_write + 5'd1;
       end
       if (row_pop) begin
-        row_read <= row_read + 4'd1;
+        row_read <= row_read == 5'(ROW_DEPTH - 1) ? '0 : row_read + 5'd1;
       end
       row_count <= row_count + 5'(row_push) - 5'(row_pop);
 
       if (vector_push) begin
-        vector_write <= vector_write + 3'd1;
+        vector_write <= vector_write + 4'd1;
       end
       if (vector_pop) begin
-        vector_read <= vector_read + 3'd1;
+        vector_read <= vector_read + 4'd1;
       end
-      vector_count <= vector_count + 4'(vector_push) - 4'(vector_pop);
+      vector_count <= vector_count + 5'(vector_push) - 5'(vector_pop);
     end
   end
 
@@ -120,7 +120,7 @@ module pce_lbuf
     logic load;
     logic [31:0] value;
 
-    assign load = row_push && row_write == 4'(e);
+    assign load = row_push && row_write == 5'(e);
 
     pce_cgate u_gate (
       .clk(clk),
@@ -142,7 +142,7 @@ module pce_lbuf
     logic load;
     logic [39:0] value;
 
-    assign load = vector_push && vector_write == 3'(e);
+    assign load = vector_push && vector_write == 4'(e);
 
     pce_cgate u_gate (
       .clk(clk),
@@ -172,7 +172,7 @@ module pce_lbuf
         else $error("pce_lbuf: pivot queue overflow");
       assert (!(row_push && !row_pop && row_count == 5'(ROW_DEPTH)))
         else $error("pce_lbuf: row queue overflow");
-      assert (!(vector_push && !vector_pop && vector_count == 4'(VECTOR_DEPTH)))
+      assert (!(vector_push && !vector_pop && vector_count == 5'(VECTOR_DEPTH)))
         else $error("pce_lbuf: vector queue overflow");
       assert (!(pivot_pop && pivot_count == '0))
         else $error("pce_lbuf: pivot queue read while empty");

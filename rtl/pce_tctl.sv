@@ -41,7 +41,7 @@ module pce_tctl
   input  logic [4:0]  fwd_row_count,
   input  logic [31:0] fwd_row_data,
   output logic        fwd_row_pop,
-  input  logic [3:0]  fwd_vector_count,
+  input  logic [4:0]  fwd_vector_count,
   input  logic [31:0] fwd_vector_data,
   input  logic [7:0]  fwd_vector_tag,
   output logic        fwd_vector_pop,
@@ -56,7 +56,7 @@ module pce_tctl
   input  logic [4:0]  ret_row_count,
   input  logic [31:0] ret_row_data,
   output logic        ret_row_pop,
-  input  logic [3:0]  ret_vector_count,
+  input  logic [4:0]  ret_vector_count,
   input  logic [31:0] ret_vector_data,
   input  logic [7:0]  ret_vector_tag,
   output logic        ret_vector_pop,
@@ -138,7 +138,6 @@ module pce_tctl
   typedef enum logic [2:0] {
     JOB_IDLE,
     JOB_VISIT,
-    JOB_SCALE_WAIT,
     JOB_SCALE,
     JOB_BACK,
     JOB_RELEASE
@@ -206,8 +205,8 @@ module pce_tctl
   logic ret_vector_push;
   logic [4:0] fwd_row_available;
   logic [4:0] ret_row_available;
-  logic [3:0] fwd_vector_available;
-  logic [3:0] ret_vector_available;
+  logic [4:0] fwd_vector_available;
+  logic [4:0] ret_vector_available;
 
   // coefficient queue
   coef_t coef_entry [COEF_DEPTH];
@@ -231,6 +230,9 @@ module pce_tctl
   bnd_ctx_t bnd_done_ctx;
   logic bnd_absorb_q;
   logic [4:0] bnd_read_next;
+  logic shared_q;
+  logic low_absorb;
+  logic high_final_owed;
 
   // job
   job_state_t job_state;
@@ -270,7 +272,8 @@ module pce_tctl
   logic back_ready_low;
   logic back_ready_high;
   logic unit_free [2];
-  logic job_row_empty;
+  logic [2:0] back_hold [2];
+  logic [2:0] vector_hold [2];
   logic units_empty;
   logic [3:0] back_need_low;
   logic [3:0] back_need_high;
@@ -412,15 +415,18 @@ module pce_tctl
   // count what the next cycle can read
   assign fwd_row_available = fwd_row_count + 5'(fwd_row_push) - 5'(fwd_row_pop);
   assign ret_row_available = ret_row_count + 5'(ret_row_push) - 5'(ret_row_pop);
-  assign fwd_vector_available = fwd_vector_count + 4'(fwd_vector_push) - 4'(fwd_vector_pop);
-  assign ret_vector_available = ret_vector_count + 4'(ret_vector_push) - 4'(ret_vector_pop);
+  assign fwd_vector_available = fwd_vector_count + 5'(fwd_vector_push) - 5'(fwd_vector_pop);
+  assign ret_vector_available = ret_vector_count + 5'(ret_vector_push) - 5'(ret_vector_pop);
 
   // choose the next boundary visit
   always_comb begin
     logic high_ready;
     logic low_ready;
+    logic [7:0] low_tag;
+    low_tag = fwd_pivot_count != '0 ? fwd_pivot_tag : fwd_tag_q[7:0];
+    low_absorb = low_tag[2:0] == index_low;
     high_ready = ret_pivot_count != '0 || ret_pivot_push;
-    low_ready = fwd_pivot_count != '0 || fwd_pivot_push;
+    low_ready = (fwd_pivot_count != '0 || fwd_pivot_push) && !(shared_q && low_absorb && high_final_owed);
     bnd_choose = !bnd_busy && !bnd_issue_q && coef_credit != '0 && (high_ready || low_ready);
     bnd_choose_high = high_ready;
     if (high_ready) begin
@@ -442,6 +448,25 @@ module pce_tctl
       bnd_ctx_next.diag = base_low_r[bnd_pivot_tag[3]] + 5'(index_low);
     end
     bnd_read_next = bnd_ctx_next.diag;
+  end
+
+  // In tiles 1 and 2 the rows share one Q set. Hold the low row's absorb of a
+  // tone until the high row's final visit of the tone before has started, so
+  // that the absorb's Q writes queue behind that visit's Q reads.
+  assign shared_q = tile_q == 2'd1 || tile_q == 2'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_final_owed <= 1'b0;
+    end
+    else if (bnd_choose) begin
+      if (bnd_choose_high && bnd_ctx_next.final_visit) begin
+        high_final_owed <= 1'b0;
+      end
+      else if (!bnd_choose_high && low_absorb) begin
+        high_final_owed <= 1'b1;
+      end
+    end
   end
 
   // issue the boundary visit
@@ -544,12 +569,11 @@ module pce_tctl
   assign units_empty = inflight[0] == '0 && inflight[1] == '0;
   assign back_need_low = 4'(back_next[0] - index_low);
   assign back_need_high = 4'(back_next[1] - index_high);
-  assign back_ready_low = back_pending[0] && !drain_pending[0] && inflight[0] == '0 && ret_vector_available != '0;
-  assign back_ready_high = back_pending[1] && !drain_pending[1] && inflight[1] == '0 && fwd_vector_available != '0;
+  assign back_ready_low = back_pending[0] && !drain_pending[0] && back_hold[0] == '0 && ret_vector_available != '0;
+  assign back_ready_high = back_pending[1] && !drain_pending[1] && back_hold[1] == '0 && fwd_vector_available != '0;
 
   assign unit_free[0] = unit_busy[0] == '0;
   assign unit_free[1] = unit_busy[1] == '0;
-  assign job_row_empty = job_high ? inflight[1] == '0 : inflight[0] == '0;
 
   // decide the next rotation unit operation
   always_comb begin
@@ -598,8 +622,7 @@ module pce_tctl
           issue_read_last = job_final && !element_r_part;
         end
         slot_free = !output_mask[issue_latency];
-        issue = (unit_free[issue_unit] && elements_ready && slot_free
-                 && (job_element != '0 || job_row_empty));
+        issue = unit_free[issue_unit] && elements_ready && slot_free;
       end
 
       JOB_SCALE: begin
@@ -695,14 +718,8 @@ module pce_tctl
             job_element <= job_element + 4'd1;
             if (job_element == job_count - 4'd1) begin
               job_element <= '0;
-              job_state <= (job_final && job_index != 3'd7) ? JOB_SCALE_WAIT : JOB_RELEASE;
+              job_state <= (job_final && job_index != 3'd7) ? JOB_SCALE : JOB_RELEASE;
             end
-          end
-        end
-
-        JOB_SCALE_WAIT: begin
-          if (job_row_empty && !rot_issue_q[0] && !rot_issue_q[1]) begin
-            job_state <= JOB_SCALE;
           end
         end
 
@@ -758,6 +775,33 @@ module pce_tctl
         back_pending[job_high] <= 1'b1;
         back_tone[job_high] <= job_tone;
         back_next[job_high] <= job_index + 3'd1;
+      end
+    end
+  end
+
+  // The first column reads U only after the last scaling has been written, and
+  // a diagonal leaves only after the row's last vector element of the tone before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int r = 0; r < 2; r++) begin
+        back_hold[r] <= '0;
+        vector_hold[r] <= '0;
+      end
+    end
+    else begin
+      for (int r = 0; r < 2; r++) begin
+        if (job_state == JOB_RELEASE && job_high == 1'(r) && job_final && !job_back) begin
+          back_hold[r] <= 3'(USC_LATENCY + 1);
+        end
+        else if (back_hold[r] != '0) begin
+          back_hold[r] <= back_hold[r] - 3'd1;
+        end
+        if (job_state == JOB_RELEASE && job_high == 1'(r) && job_back) begin
+          vector_hold[r] <= 3'(MAC_LATENCY + 1);
+        end
+        else if (vector_hold[r] != '0) begin
+          vector_hold[r] <= vector_hold[r] - 3'd1;
+        end
       end
     end
   end
@@ -863,8 +907,8 @@ module pce_tctl
       logic sends_vector;
       sends_vector = !mode_q && (r == 1 || index_low != '0);
       drain_allowed[r] = drain_pending[r]
-                         && (!sends_vector || (inflight[1-r] == '0 && !rot_issue_q[0] && !rot_issue_q[1]
-                                               && !(job_state == JOB_VISIT && job_high != 1'(r))));
+                         && (!sends_vector || ((!back_pending[r] || back_tone[r] == drain_tone[r])
+                                               && vector_hold[r] == '0));
     end
     drain_choose = !slot_taken && (drain_allowed[0] || drain_allowed[1]);
     drain_choose_high = drain_allowed[1];

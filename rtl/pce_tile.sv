@@ -50,7 +50,7 @@ module pce_tile
   logic [4:0]  fwd_row_count;
   logic [31:0] fwd_row_data;
   logic        fwd_row_pop;
-  logic [3:0]  fwd_vector_count;
+  logic [4:0]  fwd_vector_count;
   logic [31:0] fwd_vector_data;
   logic [7:0]  fwd_vector_tag;
   logic        fwd_vector_pop;
@@ -64,7 +64,7 @@ module pce_tile
   logic [4:0]  ret_row_count;
   logic [31:0] ret_row_data;
   logic        ret_row_pop;
-  logic [3:0]  ret_vector_count;
+  logic [4:0]  ret_vector_count;
   logic [31:0] ret_vector_data;
   logic [7:0]  ret_vector_tag;
   logic        ret_vector_pop;

@@ -57,6 +57,7 @@ module tb_pce_chain;
   int seed = 1;
   int tones_per_phase = 36;
   int watchdog_cycles = 400000;
+  int feed_gap = 0;
   longint latency_max = 0;
   longint latency_min = 0;
   longint interval_min = 0;
@@ -306,27 +307,36 @@ module tb_pce_chain;
     id_busy[id] = 1'b1;
     start_cycle[id] = slot_start;
     slot_of[id] = slot;
-    for (int j = 0; j < 8; j++) begin
-      longint at;
-      at = slot_start + longint'(ROW_CYCLES * j);
-      for (int e = 0; e < 9 + j; e++) begin
-        link_tag_t tag;
-        logic [31:0] data;
-        tag.kind = (e == 0) ? KIND_PIVOT : KIND_ROW;
-        tag.bank = 1'(id / 16);
-        tag.tone = 4'(id % 16);
-        tag.index = 3'(j);
-        if (e < 8) begin
-          data = h[j][order[e]];
+    // Plan the pivots first. Each other element of a row follows feed_gap
+    // cycles after its pivot and takes the next cycle that is still free.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int j = 0; j < 8; j++) begin
+        longint at;
+        at = slot_start + longint'(ROW_CYCLES * j);
+        for (int e = (pass == 0) ? 0 : 1; e < ((pass == 0) ? 1 : 9 + j); e++) begin
+          link_tag_t tag;
+          logic [31:0] data;
+          longint cycle_at;
+          tag.kind = (e == 0) ? KIND_PIVOT : KIND_ROW;
+          tag.bank = 1'(id / 16);
+          tag.tone = 4'(id % 16);
+          tag.index = 3'(j);
+          if (e < 8) begin
+            data = h[j][order[e]];
+          end
+          else begin
+            data = (e - 8 == j) ? 32'h0000_1000 : 32'h0;
+          end
+          cycle_at = (e == 0) ? at : at + longint'(feed_gap + e);
+          if (e == 0 && feed_plan.exists(cycle_at)) begin
+            errors++;
+            $error("feeder: two pivots planned for cycle %0d", cycle_at);
+          end
+          while (feed_plan.exists(cycle_at)) begin
+            cycle_at++;
+          end
+          feed_plan[cycle_at] = {1'b1, tag, data};
         end
-        else begin
-          data = (e - 8 == j) ? 32'h0000_1000 : 32'h0;
-        end
-        if (feed_plan.exists(at + e)) begin
-          errors++;
-          $error("feeder: two elements planned for cycle %0d", at + e);
-        end
-        feed_plan[at + e] = {1'b1, tag, data};
       end
     end
     launched++;
@@ -388,6 +398,7 @@ module tb_pce_chain;
       void'($urandom(seed));
     end
     void'($value$plusargs("tones=%d", tones_per_phase));
+    void'($value$plusargs("gap=%d", feed_gap));
     if ($test$plusargs("wrong")) begin
       wrong_id = 5;
     end
@@ -403,7 +414,7 @@ module tb_pce_chain;
     for (int id = 0; id < IDS; id++) begin
       id_busy[id] = 1'b0;
     end
-    $display("chain: M %0d, SLOT_CYCLES %0d, ROW_CYCLES %0d, seed %0d", M, SLOT_CYCLES, ROW_CYCLES, seed);
+    $display("chain: M %0d, SLOT_CYCLES %0d, ROW_CYCLES %0d, feeder gap %0d, seed %0d", M, SLOT_CYCLES, ROW_CYCLES, feed_gap, seed);
 
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
