@@ -238,14 +238,17 @@ element holds I in its low 16 bits and Q in its high 16 bits.
    * - ``est_last`` on another beat (beat 0 included), no ``est_last`` on
        beat 511, or ``est_first`` on any beat after beat 0 of batch 0
      - framing error: ``STATUS.FRAME_ERR`` is set and the update ends; that
-       beat and every later one are accepted, discarded and counted until the
-       next start
+       beat is dropped with its batch, and every later beat is accepted,
+       discarded and counted until the next start
    * - all batches of the update received
      - ``est_ready`` is low until the next start
    * - core in reset
      - ``est_ready`` is low
 
 Beats are accepted from the cycle after the register write of ``START``.
+After a framing error the source must hold the next update's beats until
+the ``START`` write has completed, because beats offered earlier are still
+discarded.
 Batches that had started before a framing error finish normally, and their
 results drain as usual. The batch in error, and a complete batch that had not
 started yet, are dropped.

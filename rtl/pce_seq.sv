@@ -148,13 +148,15 @@ module pce_seq
   assign finished = busy && !update_start && !accepting && !batch_active && !tone_start
                     && batches_done == batches_started && !tiles_busy;
 
+  // Give DONE to the register bank in the cycle that BUSY falls, so that the
+  // status bit and BUSY change on the same edge and no read sees neither.
+  assign done = finished;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      done <= 1'b0;
       batches_done <= '0;
     end else begin
-      done <= finished;
       if (update_start) begin
         busy <= 1'b1;
       end else if (finished) begin

@@ -820,9 +820,12 @@ module pce_top_tb;
     update_config_t config_value;
     config_value = update_config[update];
     commit_coefficients();
-    commit_estimates();
     start_issued[update] = 1'b1;
     reg_write(ADDR_CTRL, {21'h0, 3'(config_value.scale), 6'h0, config_value.mode, 1'b1});
+
+    // Offer the estimates once START has landed, because after a framing
+    // error the feeder still discards every beat until the start.
+    commit_estimates();
     note($sformatf("update %0d started: mode %0d, scale %0d, order %h, %0d batches", update,
                    config_value.mode, config_value.scale, config_value.order, config_value.batches));
   endtask

@@ -360,6 +360,43 @@ module tb_pce_feeder;
     wait_drained();
     expect_value("frame", frame_errors, 4);
 
+    // est_last early in batch 1 while batch 0 is read, then a clean update
+    $display("feeder: est_last early in the second batch");
+    start_update(1);
+    queue_batch(600, 1'b1, 511);
+    queue_batch(601, 1'b0, 102);
+    feed_batch(600, 1'b0);
+    wait_drained();
+    expect_value("frame", frame_errors, 5);
+    expect_value("discards", discards, 409);
+    expect_value("dropped", bank_ready, 0);
+    start_update(0);
+    queue_noise(4);
+    queue_batch(602, 1'b1, 511);
+    feed_batch(602, 1'b0);
+    wait_drained();
+    expect_value("frame", frame_errors, 5);
+    expect_value("discards", discards, 4);
+
+    // Beats offered after a framing error but before the next start are
+    // still discarded, so a source must hold the next update until then.
+    $display("feeder: beats before the start that follows a framing error");
+    start_update(0);
+    queue_batch(700, 1'b1, 40);
+    wait_drained();
+    expect_value("frame", frame_errors, 6);
+    queue_batch(701, 1'b1, 511);
+    wait_drained();
+    expect_value("discards", discards, 471 + 512);
+    expect_value("ready_discard", est_ready, 1);
+    start_update(0);
+    expect_value("discards_cleared", discards, 0);
+    queue_batch(702, 1'b1, 511);
+    feed_batch(702, 1'b0);
+    wait_drained();
+    expect_value("frame", frame_errors, 6);
+    expect_value("discards", discards, 0);
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -242,6 +242,13 @@ module tb_pce_top_smoke;
     coef_ready = ($urandom % 4) != 0;
   end
 
+  // check that DONE is set on the edge where BUSY falls
+  always @(posedge clk) begin
+    if (rst_n && dut.u_seq.busy === 1'b0 && $past(dut.u_seq.busy) === 1'b1 && dut.u_regs.status_done !== !flip("done_edge")) begin
+      fail("STATUS.DONE not set on the edge where BUSY fell");
+    end
+  end
+
   // check the symbol bus delay
   logic [267:0] sym_history [2];
   always @(posedge clk) begin
