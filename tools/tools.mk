@@ -18,3 +18,4 @@ PNR_CMD = $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 # simulation runs of the testbench
 SIM_CMD = $(POPPY) sim --threads $(TOOL_THREADS)
 export SIM_CMD
+EQ_CMD = $(PROJECT_ROOT)/tools/equivalence.sh
