@@ -114,3 +114,65 @@ layout_image = QT_QPA_PLATFORM=offscreen DEF=$(call results,$(1))/3_place.def LE
 images:
 	$(call layout_image,pce_tile,360)
 	$(call layout_image,pce_top,1000)
+
+# CI flow: both levels from synthesis through detailed routing, then the
+# checks on their reports and the equivalence of the last netlist
+CI_BUILD ?= $(PROJECT_ROOT)/build/ci
+CI_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(CI_BUILD)
+CI_STAGES_tile = synth floorplan place cts grt route finish
+CI_STAGES_top = synth floorplan place cts grt route
+SLOW_LIBS_pce_tile = $(SLOW_LIB)
+FAST_LIBS_pce_tile = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SLOW_LIBS_pce_top = $(SLOW_LIB) $(SRAM_SLOW_LIB) $(CI_BUILD)/pce_tile/views/pce_tile_slow.lib
+FAST_LIBS_pce_top = $(FAST_LIBS_pce_tile) $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(CI_BUILD)/pce_tile/views/pce_tile_fast.lib
+EQ_BLACKBOXES_pce_tile =
+EQ_BLACKBOXES_pce_top = pce_tile $(SRAM)
+EQ_LIBS_pce_tile = $(SLOW_LIB)
+EQ_LIBS_pce_top = $(SLOW_LIB) $(SRAM_SLOW_LIB)
+EQ_CLOCKS_pce_tile = clk
+EQ_CLOCKS_pce_top = clk aclk
+EQ_FILES_pce_tile = $(TILE_RTL)
+EQ_FILES_pce_top = $(TOP_RTL)
+
+# run a level's stages in order, stop at the first that fails, and report
+# the last database reached
+define ci_level
+	@mkdir -p $(CI_BUILD)/ci
+	@last=""; for stage in $(CI_STAGES_$(2)); do \
+	  echo "flow-ci: $(1) $$stage"; \
+	  if ! $(CI_MAKE) $$stage-$(2) > $(CI_BUILD)/ci/$(1)_$$stage.log 2>&1; then \
+	    echo "flow-ci: $(1) stopped at $$stage"; echo "$$stage" > $(CI_BUILD)/ci/$(1)_failed; break; fi; \
+	  last=$$stage; \
+	done; echo "$$last" > $(CI_BUILD)/ci/$(1)_last
+endef
+
+ci_db = $$(case $$(cat $(CI_BUILD)/ci/$(1)_last) in synth) echo 1_synth;; floorplan) echo 2_floorplan;; place) echo 3_place;; \
+	cts) echo 4_cts;; grt) echo 5_1_grt;; route) echo 5_route;; finish) echo 6_final;; esac)
+ci_stage = $$(case $$(cat $(CI_BUILD)/ci/$(1)_last) in route|finish) echo route;; grt) echo grt;; cts) echo cts;; *) echo place;; esac)
+
+define ci_report
+	ODB_FILE=$(call results_ci,$(1))/$(call ci_db,$(1)).odb SDC_FILE=$(PROJECT_ROOT)/constraints/$(1).sdc \
+	STAGE=$(call ci_stage,$(1)) SLOW_LIBS="$(SLOW_LIBS_$(1))" FAST_LIBS="$(FAST_LIBS_$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_NETLIST=$(CI_BUILD)/ci/$(1)_final.v \
+	$(PNR_CMD) flow/scripts/report_stage.tcl > $(CI_BUILD)/ci/$(1)_report.log 2>&1 || true
+endef
+results_ci = $(CI_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+
+define ci_equivalence
+	EQ_STAGES=$(CI_BUILD)/$(1)/synth/stages EQ_BLACKBOXES="$(EQ_BLACKBOXES_$(1))" EQ_LIBS="$(EQ_LIBS_$(1))" \
+	EQ_FILES="$(EQ_FILES_$(1))" EQ_CLOCKS="$(EQ_CLOCKS_$(1))" EQ_THREADS=$(NUM_CORES) \
+	$(EQ_CMD) $(1) $(CI_BUILD)/ci/$(1)_final.v $(CI_BUILD)/equivalence_$(1) > $(CI_BUILD)/ci/$(1)_equivalence.log 2>&1; \
+	echo $$? > $(CI_BUILD)/ci/$(1)_equivalence.status; cat $(CI_BUILD)/ci/$(1)_equivalence.log
+endef
+
+.PHONY: flow-ci
+flow-ci:
+	rm -rf $(CI_BUILD)
+	$(call ci_level,pce_tile,tile)
+	$(CI_MAKE) views-tile ABSTRACT_SOURCE=$(call ci_db,pce_tile) > $(CI_BUILD)/ci/pce_tile_views.log 2>&1 || true
+	$(call ci_level,pce_top,top)
+	$(call ci_report,pce_tile)
+	$(call ci_report,pce_top)
+	-$(call ci_equivalence,pce_tile)
+	-$(call ci_equivalence,pce_top)
+	python3 scripts/check_flow.py $(CI_BUILD)/ci signoff/pending pce_tile pce_top

@@ -170,24 +170,36 @@ positions.
      - four rows (``CAPTURE_ROWS``) along the macro's data-out edge, outside
        its 5 um halo
    * - pass-through stage one and its input buffers
-     - the middle gap of the feeder strip and the band below it
+     - the middle gap of the feeder strip, each bit on the row of its lane
    * - pass-through stage two and its output buffers
-     - the east gap of the feeder strip and the band below it
+     - the east gap of the feeder strip, each bit on the row of its lane
+   * - AXI4-Lite slave, bridge and register bank
+     - by the placer, in the band below the east gap, which the stage
+       regions leave free
    * - tile channels
      - soft blockages, kept clear of logic
 
 The macro placer's soft blockages are removed, since every macro is placed
 by the floorplan and those blockages would cover the read data rows and the
-north band's ends. The symbol bus port buffers are moved onto their stage
-registers after global placement. The top then repairs setup once after
+north band's ends. Each stage region reaches from the core's north edge
+down to six rows (``STAGE_SPARE_ROWS``) below the lowest band lane. After
+global placement each bit's port buffer and stage register are put on the
+row of its lane, and the port buffer joins the stage's group, so that
+legalization keeps it in the gap. The top then repairs setup once after
 detailed placement.
 
 Bit n of ``sym_in`` and ``sym_out`` share one lane. Bits 0 to 59 run in the
-north band on the 30 tracks just below the feeder strip's halo, on Metal3
-and Metal5. Bits 60 to 267 run on Metal5 over the feeder strip, on tracks
-that the SRAM straps leave free. Each SRAM has one VSS and one VDD strap on
-Metal5 for each of its supply zones, which leaves 252 free tracks over the
-strip.
+north band on the 60 tracks just below the feeder strip's halo, one bit a
+track on Metal3 and Metal5 in turn. Bits 60 to 267 run on Metal5 over the
+feeder strip, spread evenly over the 252 tracks that the SRAM straps leave
+free. Each SRAM has one VSS and one VDD strap on Metal5 for each of its
+supply zones. Note that the bus must not fill a gcell's tracks, because the
+router derates every layer by 0.1 and then moves bits off their lanes.
+
+The port nets and the nets from stage one to stage two are marked as not
+to be touched. Repair can size their drivers but adds no repeater, because
+the only rows between the gaps are in the band below the SRAMs, away from
+the lanes.
 
 Clock tree
 ----------
@@ -206,6 +218,23 @@ tiles' registers and the top's is not yet checked.
 Tile views
 ----------
 
-Until the tile is routed, ``make views-tile ABSTRACT_SOURCE=5_1_grt`` writes
-its LEF and Liberty views from the global route, timed by estimated
-parasitics. Top timing from those views is an estimate.
+``make views-tile`` writes the tile's LEF and one Liberty view a corner from
+the routed database (``6_final``), each corner in its own session, timed by
+extracted parasitics. ``ABSTRACT_SOURCE=5_1_grt`` writes them from the
+global route instead. Top timing from these views is an estimate.
+
+CI flow
+-------
+
+``make flow-ci`` builds both levels from synthesis in ``build/ci``, the tile
+through detailed routing, fill and its views, and the top as far as its
+stages go through detailed routing. Each level's last database is then
+reported and checked, and its netlist is proved equal to the RTL. The
+target fails on a stage that stops, an unconstrained endpoint, a constraint
+that matches nothing, an illegal placement, an unconnected supply, a wiring
+fault or unrouted level, a router violation, negative setup or hold slack,
+or an equivalence check that does not pass. A miss listed in
+``signoff/pending`` under ``LEVEL.KEY`` (for example ``pce_top.drc``) is
+reported and does not fail the target. The equivalence check holds
+``scan_en`` low and leaves the scan outputs out. At the top, with two
+clocks, glitches and crossings are not checked by it.

@@ -212,3 +212,63 @@ global-route views, so they are estimates.
      - 1,706
      - not run
      - 6,065,614 um2 (88%)
+   * - 04
+     - pce_tile
+     - uncommitted
+     - detailed route, third snapshot, 0 antenna violations
+     - +0.604
+     - 0
+     - +0.057
+     - 3
+     - 0
+     - 815,406 um2 (74%)
+   * - 04
+     - pce_top
+     - uncommitted
+     - placement, fourth snapshot, bus on its lanes
+     - +0.377
+     - 0
+     - -0.690
+     -
+     -
+     - 6,012,211 um2 (87%)
+   * - 04
+     - pce_top
+     - uncommitted
+     - clock tree, fourth snapshot
+     - +0.137
+     - 0
+     - +0.055
+     -
+     -
+     - 6,059,055 um2 (88%)
+   * - 04
+     - pce_top
+     - uncommitted
+     - global route, fourth snapshot, finished with overflow
+     - +0.143
+     - 0
+     - +0.080
+     - 335
+     - not run
+     - 6,070,791 um2 (88%)
+   * - 05
+     - pce_tile
+     - uncommitted
+     - detailed route in make flow-ci, fifth snapshot
+     - +0.541
+     - 0
+     - +0.041
+     - 1
+     - 0
+     - 902,971 um2 (82%)
+   * - 05
+     - pce_top
+     - uncommitted
+     - detailed route in make flow-ci, fifth snapshot, global route overflow left
+     - -0.176
+     - -0.989
+     - +0.076
+     - 304
+     - 0
+     - 6,065,522 um2 (88%)

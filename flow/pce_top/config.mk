@@ -60,6 +60,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 # symbol bus pins on the lanes that the grid leaves free
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/symbol_bus.tcl
 export SYMBOL_BAND_BITS = 60
+export STAGE_SPARE_ROWS = 6
 
 # placement
 export PLACE_DENSITY = 0.60

@@ -1,36 +1,112 @@
 # Top global placement completion
 
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # the other cells on a net, through its instance terminals
 proc net_cells {net} {
     lmap iterm [$net getITerms] { $iterm getInst }
 }
 
-# Move each symbol bus port buffer onto its pass-through register. The
-# placer leaves them at the band's ends under the pins' lanes, and the bus
-# would then climb to the feeder strip through the core's margin.
-set moved 0
-foreach term [$block getBTerms] {
-    if {![string match sym_* [$term getName]]} continue
-    foreach buffer [net_cells [$term getNet]] {
+# the net on the other signal terminal of a buffer
+proc buffer_far_net {buffer net} {
+    foreach iterm [$buffer getITerms] {
+        set other [$iterm getNet]
+        if {$other eq "NULL" || $other eq $net || [$other getSigType] ne "SIGNAL"} continue
+        return $other
+    }
+    return "NULL"
+}
+
+# the port buffer and the stage register of one symbol bus port
+proc bus_cells {term group} {
+    set port_net [$term getNet]
+    foreach buffer [net_cells $port_net] {
         if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} continue
-        set port_net [$term getNet]
-        set other "NULL"
-        foreach iterm [$buffer getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || $net eq $port_net || [$net getSigType] ne "SIGNAL"} continue
-            set other $net
-        }
-        if {$other eq "NULL"} continue
-        foreach register [net_cells $other] {
-            if {[$register getGroup] eq "NULL" || $register eq $buffer} continue
-            $buffer setLocation {*}[$register getLocation]
-            incr moved
-            break
+        set inner [buffer_far_net $buffer $port_net]
+        if {$inner eq "NULL"} continue
+        foreach register [net_cells $inner] {
+            set register_group [$register getGroup]
+            if {$register_group ne "NULL" && [$register_group getName] eq $group} {
+                return [list $buffer $register]
+            }
         }
     }
+    return {}
 }
-puts "Port buffers: $moved symbol bus buffers moved to their registers"
+
+# Put bit n of each pass-through stage, port buffer and register, on the row
+# of its lane inside the stage's gap. Left to the placer, the stages lie low
+# in the band, and the bus leaves its Metal5 lanes over the feeder strip to
+# reach them, which overflowed the band below the SRAMs.
+set lane_of {}
+foreach term [$block getBTerms] {
+    if {![string match sym_in* [$term getName]]} continue
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    dict set lane_of [string range [$term getName] 6 end] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set bus_nets {}
+foreach stage {one two} port {sym_in sym_out} {
+    set region [$block findRegion pass_stage_$stage]
+    set area [lindex [$region getBoundaries] 0]
+    set first_row [expr {([$area yMin] - [$core yMin] + $row_height - 1) / $row_height}]
+    set last_row [expr {([$area yMax] - [$core yMin]) / $row_height - 1}]
+    set fill {}
+    for {set row $first_row} {$row <= $last_row} {incr row} { dict set fill $row [$area xMin] }
+
+    set placed 0
+    foreach {index lane} [lsort -dictionary -stride 2 -index 0 $lane_of] {
+        set term [$block findBTerm "$port$index"]
+        set cells [bus_cells $term pass_stage_$stage]
+        if {![llength $cells]} continue
+        lassign $cells buffer register
+
+        # Keep the signal flowing east: buffer then register at stage one,
+        # register then buffer at stage two.
+        set order [expr {$stage eq "one" ? [list $buffer $register] : [list $register $buffer]}]
+        set width 0
+        foreach inst $order { incr width [expr {[[$inst getMaster] getWidth] + $site_width}] }
+
+        # Take the lane's row, or the nearest one with room.
+        set target [expr {max($first_row, min($last_row, ($lane - [$core yMin]) / $row_height))}]
+        set row ""
+        for {set step 0} {$step <= $last_row - $first_row} {incr step} {
+            foreach candidate [list [expr {$target - $step}] [expr {$target + $step}]] {
+                if {![dict exists $fill $candidate]} continue
+                if {[dict get $fill $candidate] + $width <= [$area xMax]} { set row $candidate; break }
+            }
+            if {$row ne ""} break
+        }
+        if {$row eq ""} {
+            utl::error FLW 930 "Pass-through stage $stage has no room left in its gap for $port$index."
+        }
+        # The buffer joins the stage's group, or legalization would push it
+        # out of the fenced gap.
+        if {[$buffer getGroup] eq "NULL"} { [$register getGroup] addInst $buffer }
+        set x [dict get $fill $row]
+        set y [expr {[$core yMin] + $row * $row_height}]
+        foreach inst $order {
+            $inst setLocation $x $y
+            incr x [expr {[[$inst getMaster] getWidth] + $site_width}]
+        }
+        dict set fill $row $x
+        incr placed
+
+        # the long nets of this bit: the port's, and stage one's output
+        lappend bus_nets [$term getNet]
+        if {$stage eq "one"} { lappend bus_nets [[$register findITerm Q] getNet] }
+    }
+    puts "Symbol bus: $placed bits of pass-through stage $stage on their lanes' rows"
+}
 
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Keep repeaters off the long bus nets, because the only place for one
+# between the gaps is the band below an SRAM, away from the bit's lane. The
+# drivers can still be sized up. This follows the stitching, which joins the
+# chain to stage one's outputs.
+foreach net $bus_nets { $net setDoNotTouch 1 }
+puts "Symbol bus: [llength $bus_nets] nets kept free of repeaters"

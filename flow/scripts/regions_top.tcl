@@ -123,11 +123,18 @@ proc port_registers {pattern} {
     return $registers
 }
 
+# Each stage reaches down only to its band lanes, with a few rows to spare,
+# which leaves the band below the east gap to the AXI4-Lite slave, the bridge
+# and the register bank, beside their pins.
+set metal5_pitch [[[ord::get_db_tech] findLayer Metal5] getPitchY]
+set stage_bottom [row_floor [expr {[[[lindex $feeder 0] getBBox] yMin] - $halo \
+    - $::env(SYMBOL_BAND_BITS) * $metal5_pitch - $::env(STAGE_SPARE_ROWS) * $row_height}]]
+set stage_bottom [expr {max($stage_bottom, $band_bottom)}]
 foreach stage {one two} pattern {sym_in* sym_out*} gap {1 2} {
     set west [[lindex $feeder $gap] getBBox]
     set east [[lindex $feeder [expr {$gap + 1}]] getBBox]
     set region [odb::dbRegion_create $block "pass_stage_$stage"]
-    odb::dbBox_create $region [expr {[$west xMax] + $halo}] $band_bottom [expr {[$east xMin] - $halo}] [$core yMax]
+    odb::dbBox_create $region [expr {[$west xMax] + $halo}] $stage_bottom [expr {[$east xMin] - $halo}] [$core yMax]
     set group [odb::dbGroup_create $region "pass_stage_$stage"]
     set registers [port_registers $pattern]
     foreach register $registers { $group addInst $register }

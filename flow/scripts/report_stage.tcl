@@ -17,8 +17,10 @@ if {$stage ne "place"} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Take wires from the global routes once they exist.
-if {$stage eq "grt"} {
+# Extract routed wires, or take them from the global routes once they exist.
+if {$stage in {route final}} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+} elseif {$stage eq "grt"} {
     global_route -start_incremental
     global_route -end_incremental
     estimate_parasitics -global_routing
@@ -26,11 +28,36 @@ if {$stage eq "grt"} {
     estimate_parasitics -placement
 }
 
+# constraint gaps and layout checks
+puts "check unconstrained endpoints"
+check_setup -verbose -unconstrained_endpoints
+puts "check placement"
+check_placement -verbose
+foreach supply {VDD VSS} {
+    puts "check supply $supply"
+    if {[catch {check_power_grid -net $supply} result]} { puts "supply $supply unconnected: $result" }
+}
+if {$stage in {route final}} {
+    puts "check wiring faults [check_wiring]"
+}
+
+# the netlist of this database, for the equivalence check
+if {[info exists ::env(CHECK_NETLIST)]} {
+    write_verilog $::env(CHECK_NETLIST)
+}
+
 # setup and hold over both corners
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+
+# worst setup and hold path of each corner
+foreach corner {slow fast} {
+    puts "corner $corner"
+    report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+    report_checks -path_delay min -corner $corner -group_path_count 1 -format end
+}
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 report_clock_skew

@@ -56,22 +56,26 @@ foreach y [$grid getGridY] {
     }
 }
 
-# Give the band its bits on the tracks nearest the strip, on Metal3 and
-# Metal5 in turn, two bits a track, and lay the rest over the strip.
+# Give the band its bits on the tracks nearest the strip, one bit a track,
+# on Metal3 and Metal5 in turn, and spread the rest evenly over the strip's
+# free tracks. Packed lanes fill every track of their gcells, which the
+# router's derated capacity does not hold, and the bus then leaves its lanes.
 set bits [lsort -dictionary [lmap term [get_ports sym_in*] { get_name $term }]]
 set band_bits $::env(SYMBOL_BAND_BITS)
 set strip_bits [expr {[llength $bits] - $band_bits}]
 if {$strip_bits > [llength $strip_tracks]} {
     utl::error FLW 920 "The feeder strip has [llength $strip_tracks] free Metal5 tracks for $strip_bits symbol bus bits."
 }
-set band_lanes [expr {($band_bits + 1) / 2}]
 set lanes {}
-foreach y [lrange [lreverse $band_tracks] 0 [expr {$band_lanes - 1}]] {
-    lappend lanes [list Metal3 $y] [list Metal5 $y]
+set layer_pair {Metal3 Metal5}
+set index 0
+foreach y [lsort -integer [lrange [lreverse $band_tracks] 0 [expr {$band_bits - 1}]]] {
+    lappend lanes [list [lindex $layer_pair [expr {$index % 2}]] $y]
+    incr index
 }
-set lanes [lrange [lsort -integer -index 1 $lanes] 0 [expr {$band_bits - 1}]]
-foreach y [lrange $strip_tracks 0 [expr {$strip_bits - 1}]] {
-    lappend lanes [list Metal5 $y]
+set step [expr {[llength $strip_tracks] / double($strip_bits)}]
+for {set index 0} {$index < $strip_bits} {incr index} {
+    lappend lanes [list Metal5 [lindex $strip_tracks [expr {int($index * $step)}]]]
 }
 
 # Place bit n of sym_in and sym_out on the same lane at the west and east edges.
@@ -83,4 +87,4 @@ foreach bit $bits lane $lanes {
     place_pin -pin_name $bit -layer $layer -location [list 0 $y_um] -pin_size {0.8 0.2} -force_to_die_boundary
     place_pin -pin_name $out_bit -layer $layer -location [list $width $y_um] -pin_size {0.8 0.2} -force_to_die_boundary
 }
-puts "Symbol bus: $strip_bits bits on Metal5 over the feeder strip ([llength $strip_tracks] free tracks), $band_bits in the north band on [llength [lsort -unique -index 1 [lrange $lanes 0 [expr {$band_bits - 1}]]]] tracks"
+puts "Symbol bus: $strip_bits bits on Metal5 over the feeder strip, one on every [format %.2f $step] of its [llength $strip_tracks] free tracks, $band_bits in the north band on as many tracks"

@@ -31,8 +31,8 @@ read_sdc $views/pce_tile_views.sdc
 source $platform/setRC.tcl
 
 # Extract a routed tile. A tile taken at global route is timed by its routes.
-if {$source_db eq "6_final"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$source_db in {5_route 6_final}} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } else {
     global_route -start_incremental
     global_route -end_incremental
