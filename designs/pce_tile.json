@@ -27,10 +27,45 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "pce_top_tb",
+    "files": [
+      "rtl/pce_sram.sv",
+      "rtl/pce_feeder.sv",
+      "rtl/pce_writer.sv",
+      "rtl/pce_scaler.sv",
+      "rtl/pce_seq.sv",
+      "rtl/pce_axil.sv",
+      "rtl/pce_cdc.sv",
+      "rtl/pce_regs.sv",
+      "rtl/pce_pass.sv",
+      "rtl/pce_top.sv",
+      "model/pce_model_pkg.sv",
+      "tb/pce_tb_pkg.sv",
+      "tb/pce_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload",
+      "+test=modulo",
+      "+test=updates",
+      "+test=axi",
+      "+test=stalls",
+      "+test=strobes",
+      "+test=framing",
+      "+test=numeric",
+      "+test=resets",
+      "+test=irq"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": null,
-  "macros": [],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/pce_tile/config.mk",

@@ -90,8 +90,8 @@ module pce_rf (
   // Check the write ports once their valids are known, because the file has
   // no reset and the unit outputs are unknown until the first reset.
   always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES && !$isunknown({rot0_hit, rot1_hit, bnd_hit}); e++) begin
-      assert (32'(rot0_hit[e]) + 32'(rot1_hit[e]) + 32'(bnd_hit[e]) <= 1)
+    for (int e = 0; e < ENTRIES; e++) begin
+      assert ($isunknown({rot0_hit, rot1_hit, bnd_hit}) || 32'(rot0_hit[e]) + 32'(rot1_hit[e]) + 32'(bnd_hit[e]) <= 1)
         else $error("pce_rf: entry %0d written by two ports in one cycle", e);
     end
   end
