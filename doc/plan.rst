@@ -253,8 +253,8 @@ Tile organization
    * - link input buffers
      - ``pce_lbuf`` (two)
      - one on ``fwd_in`` and one on ``ret_in``; each files arriving elements by
-       tag kind into a pivot queue (4), a row queue (16) and a vector queue
-       (8)
+       tag kind into a pivot queue (4), a row queue (24) and a vector queue
+       (16)
    * - tile control
      - ``pce_tctl``
      - job selection, entry map, link output and result ports, flags
@@ -265,24 +265,40 @@ the order in which the upstream row produced them, and every job consumes its
 queue in that order, so the results do not depend on the timing.
 
 The boundary unit takes the pivot at the head of row ``H``'s pivot queue
-when there is one, and otherwise the head of row ``L``'s. For a rotation it reads the stored diagonal
-(the boundary read port), and at the end it writes ``n`` and ``rq`` back to
-the diagonal entry and pushes the coefficient set (row, ``j``, tone, ``c``,
-``s`` or ``p``, ``u``, ``z``, ``rq``) into a coefficient queue of four
-entries. The next visit of the same row reads the diagonal only after that
-write.
+when there is one, and otherwise the head of row ``L``'s, provided that the
+coefficient queue has room. For a rotation it reads the stored diagonal (the
+boundary read port). Twenty-one cycles after it takes the pivot it writes
+``n`` and ``rq`` back to the diagonal entry and pushes the coefficient set
+(row, ``j``, tone, ``c``, ``s`` or ``p``, ``u``, ``z``, ``rq``) into the
+coefficient queue of four entries, so the next visit of the same row reads
+the written diagonal. In tiles 1 and 2, row ``L``'s absorb of a tone waits
+until row ``H``'s final visit of the previous tone has started, because the
+two rows share one set of Q entries there.
 
-The two rotation units run one job at a time. A visit job takes the oldest
-coefficient set and issues its elements in order, alternating between
-rotation unit 0 and rotation unit 1, as fast as the units and the row queue
-allow. A back-substitution job runs on rotation unit 0 alone, because its sum
-is held in that unit's accumulator. Visit jobs go before back-substitution
-jobs. An element that has not yet arrived stalls the job, never the link.
-A back-substitution job is chosen by the element at the head of a vector
-queue (its tone and column), and starts only when that element is there and
-the row is final for that tone. Each job is atomic on the links: the
-elements of one job leave each link in order and without elements of another
-job between them, so a vector is always contiguous.
+The two rotation units run one job at a time, and a job is chosen only when
+the units are idle, with two dead cycles between jobs.
+
+* A visit job takes the head coefficient set and issues its elements in
+  order, alternating between rotation unit 0 and rotation unit 1, one issue
+  a cycle, stalling on each element that has not yet arrived. A final visit
+  goes straight on to its scaling step. Every visit job has at least eight
+  elements, so the next access to an entry comes after its write.
+* A back-substitution job runs on rotation unit 0 alone, because its sum is
+  held in that unit's accumulator. It is chosen by the element at the head
+  of a vector queue (its tone and column), row ``H`` first, and starts only
+  when that element is there, the row is final for that tone, its ``X_ii``
+  has been sent and the scaling step has written ``U``.
+* Visit jobs go before back-substitution jobs.
+* ``X_ii`` (linear mode) is read through the result read port and sent once
+  the row's back-substitution of the previous tone has finished.
+
+The tile has one output slot a cycle, shared by both units, passed vector
+elements, ``X_ii`` and the flags word. Each queue receives whole jobs and
+whole vectors, because each kind of element on one link comes from one row,
+whose jobs run in order. Elements of different kinds may interleave on a
+link. An entry is free after its last read: a final visit's read of the Q
+part, the last back-substitution's read of ``U``, the modulo scaling read,
+and the diagonal's result read.
 
 The register-file read path runs from a registered address through the
 25:1 multiplexer into the operand register of the rotation or boundary unit
@@ -443,6 +459,15 @@ limits in every simulation.
 
 ``SLOT_CYCLES`` and ``ROW_CYCLES`` are set in ``pce_pkg`` for the chosen
 ``M``. The throughput limit is 400 cycles a tone.
+
+``M = 4`` is the only size that meets it: the schedule model needs 425 cycles
+at ``M = 3`` and 594 at ``M = 2``. With ``M = 4`` the four-tile chain test
+passes every tone with no assertion at ``SLOT_CYCLES = 389`` (the setting)
+and at 380, and overflows tile 3's row queue at 375, with ``ROW_CYCLES = 34``.
+The measured tone latency is 539 to 655 cycles. The schedule model in
+``model/schedule.py`` still follows the first tile rules (16-entry row
+queues, 8-entry vector queues, no shared-Q hold), so ``schedule.rst`` is an
+estimate of the built tile, not its exact table.
 
 Clocks, resets and test
 -----------------------
