@@ -59,3 +59,24 @@ function:
 
 mutants:
 	signoff run signoff/pce_top.toml --only mutants --out $(PROJECT_ROOT)/build/signoff/mutants_top
+
+# Run every CI step and report each verdict; fail at the end if any failed.
+CI_STEPS = model unit function mutants flow-ci ci-early ci-floorplan
+
+ci-early:
+	$(MAKE) --no-print-directory BUILD_DIR=$(CI_BUILD) early
+
+ci-floorplan:
+	$(MAKE) --no-print-directory BUILD_DIR=$(CI_BUILD) check-floorplan
+
+ci:
+	@mkdir -p $(PROJECT_ROOT)/build/ci-steps
+	@failed=""; for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(PROJECT_ROOT)/build/ci-steps/$$step.log 2>&1; then \
+	    echo "ci: $$step passed"; \
+	  else \
+	    echo "ci: $$step FAILED"; tail -25 $(PROJECT_ROOT)/build/ci-steps/$$step.log; failed="$$failed $$step"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; echo "ci: all steps passed"

@@ -113,3 +113,51 @@ covers it. A row stays open until its test has been run on the design.
      - medium
      - Only the reciprocal of a final diagonal sets SAT.
      - bench run ``numeric``
+   * - S-1
+     - The specification's tile rules overflow the 16-entry row queues: in
+       tile 3 the one boundary unit serves nine visits of rows 3 and 4, and
+       23 elements wait.
+     - high
+     - Row queues of 24 and vector queues of 16 entries; the feeder sends a
+       row every 34 cycles.
+     - chain test and overflow assertions in every bench run
+   * - S-2
+     - Tile 1's shared Q set is written by row 1's absorb of tone t+1 while
+       row 6's final visit of tone t still needs it, at a 340-cycle slot.
+     - high
+     - In tiles 1 and 2, row L's absorb waits until row H's final visit of
+       the previous tone has started.
+     - entry-clash assertion in the chain test and every bench run
+   * - S-3
+     - A back-substitution job that starts before its first element has
+       arrived, or a vector interleaved with another tone's, deadlocks the
+       chain.
+     - high
+     - A job is chosen by the head of a vector queue and starts only when
+       that element is there; each queue receives whole vectors.
+     - chain test, bench runs ``workload`` and ``updates``
+   * - S-4
+     - The identity returns ``X_ii = 4095`` because ``u`` is one LSB short at
+       ``q = 2^15``.
+     - medium
+     - ``rq = floor(2^(24+z)/q)``, exact at ``q = 2^15``.
+     - boundary unit test; bench run ``numeric``
+   * - S-5
+     - The ``est_first`` rules contradicted each other after discarded beats.
+     - medium
+     - The first ``est_first`` after a start is beat 0 of batch 0; the rules
+       for a beat with both flags and for beats before ``START`` are stated.
+     - bench run ``framing``; feeder unit test
+
+The second group of rows (S) comes from a review of the specification
+itself, made once it departed from the plan (17-bit multiplier operands,
+``X`` formed from ``U``, the dataflow tile, bit-masked output writes and the
+``est_first`` and ``coef_first`` markers).
+
+Every bench run named in the table passed in sign-off's bench check at
+commit ``86ff77d`` (ten runs, 77 s, ``bench_tone_cycles`` 388). The
+utilization, pin-side and channel checks passed on the placed layouts of
+both levels. The crossings check and hold on the SRAM inputs at the fast
+corner in sign-off have not been run yet, so DR-2 and DR-9 rest on the
+bench and on the flow's own timing (top hold +0.08 ns after detailed
+routing).
