@@ -272,3 +272,33 @@ global-route views, so they are estimates.
      - 304
      - 0
      - 6,065,522 um2 (88%)
+   * - 06
+     - pce_tile
+     - 86ff77d
+     - make flow-ci: detailed route, equivalent to the RTL
+     - +0.541
+     - 0
+     - +0.041
+     - 1
+     - 0
+     - 902,971 um2 (82%)
+   * - 06
+     - pce_top
+     - 86ff77d
+     - make flow-ci: detailed route, equivalent to the RTL, global route overflow left
+     - -0.176
+     - -0.989
+     - +0.076
+     - 304
+     - 0
+     - 6,065,522 um2 (88%)
+   * - 07
+     - both
+     - 86ff77d
+     - sign-off lock, design, bench (both levels) and mutants (top)
+     -
+     -
+     -
+     -
+     -
+     -
