@@ -386,7 +386,8 @@ either domain is in reset.
        bridge, in which case it ends with OKAY.
    * - ``aresetn`` alone
      - 80 ns
-     - The AXI slave and the bridge return to reset values; a transfer in
+     - The AXI slave, the bridge and the ``irq`` flop return to reset values
+       (``irq`` is low while ``aresetn`` is asserted); a transfer in
        progress is dropped, as AXI4 requires of a master reset with the
        slave. The core keeps computing, finishes the batch in progress, and
        starts no other until ``aresetn`` is released. Register values are
