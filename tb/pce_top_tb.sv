@@ -1554,6 +1554,7 @@ module pce_top_tb;
     longint release_cycle;
     realtime release_time;
     int drains;
+    int accepted_before;
     logic [31:0] data;
 
     // power-on with both resets at their minimum length
@@ -1656,10 +1657,14 @@ module pce_top_tb;
     kinds_random();
     stage_batch(update, 1, 1'b0);
     program_update(update);
+    accepted_before = est_accepted;
     start_update(update);
     coef_ready_percent = 40;
     strobe_once();
-    clk_cycles(rng_range(50, 600));
+
+    // cut the fill of the second bank
+    accepted_before += BATCH_BEATS + rng_range(1, 200);
+    wait (est_accepted >= accepted_before);
     #(rng_range(0, 6666) / 1000.0);
     note($sformatf("rst_n during a drain with %0d beats left", coef_expected.size()));
     fork
@@ -1686,6 +1691,11 @@ module pce_top_tb;
     reg_expect(ADDR_BATCHES_DONE, 32'h0, "BATCHES_DONE after rst_n", RESET);
     reg_expect(ADDR_DISCARDS, 32'h0, "DISCARDS after rst_n", RESET);
     note("rst_n in mid-traffic done");
+
+    // a clean update straight after the cut fill
+    strobe_mode = STROBE_EVERY;
+    run_clean_update(make_config(1'b1, rng_range(0, 7), random_order(), 2));
+    strobe_mode = STROBE_NONE;
 
     // both resets at a random point of an update, with no strobe to count afterwards
     strobe_mode = STROBE_NONE;
@@ -1743,6 +1753,21 @@ module pce_top_tb;
     // enabling DONE raises irq, disabling it lowers it
     reg_write(ADDR_IRQ_ENABLE, 32'h2);
     check_irq_settled(1'b1, "DONE enabled");
+
+    // drop irq with aresetn alone, then see it return from the kept registers
+    #(rng_range(0, 13000) / 1000.0);
+    aresetn = 1'b0;
+    axi_reset_fall = $realtime;
+    #(INPUT_SKEW);
+    if (irq !== 1'b0) fail(RESET, $sformatf("irq %b just after aresetn fell, expected 0", irq));
+    #(80.0 - INPUT_SKEW);
+    aresetn = 1'b1;
+    axi_reset_rise = $realtime;
+    aclk_cycles(4);
+    check_irq_settled(1'b1, "DONE enabled, after aresetn");
+    reg_expect(ADDR_IRQ_ENABLE, 32'h2, "IRQ_ENABLE kept through aresetn", RESET);
+    note("irq through aresetn done");
+
     reg_write(ADDR_IRQ_ENABLE, 32'h4);
     check_irq_settled(1'b0, "only FRAME_ERR enabled");
     reg_write(ADDR_IRQ_ENABLE, 32'h6);
