@@ -150,7 +150,7 @@ First run of the CI flow
 
 ``make flow-ci`` then built both levels from the fifth RTL snapshot in 172 s
 on 4 threads, with the layout of this record. Both levels were routed in
-detail with no router violation and no wiring fault, and eqcheck proved both
+detail with no router violation and no wiring fault, and the equivalence check proved both
 final netlists equal to the RTL (exit 0). The target failed on two checks
 of the top:
 

@@ -85,7 +85,7 @@ for level in levels:
     # equivalence of the last netlist with the RTL
     status = (read(f'{level}_equivalence.status') or 'none').strip()
     if status != '0':
-        fail(level, 'equivalence', f'eqcheck exit {status}')
+        fail(level, 'equivalence', f'equivalence check exit {status}')
     else:
         print(f'PASS {level} equivalence')
 
