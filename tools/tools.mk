@@ -18,4 +18,7 @@ PNR_CMD = $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 # simulation runs of the testbench
 SIM_CMD = $(POPPY) sim --threads $(TOOL_THREADS)
 export SIM_CMD
+
+# gate-level simulation of the scan flush, without timing checks
+SIM_NETLIST_CMD = $(POPPY) sim --threads 2 -nospecify
 EQ_CMD = $(PROJECT_ROOT)/tools/equivalence.sh
