@@ -8,6 +8,10 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 include tools/tools.mk
 include verify.mk
+include tests/xreset/xreset.mk
+include scripts/flat_timing.mk
+include scripts/register_file.mk
+include tests/scan/scan.mk
 
 export PROJECT_ROOT BUILD_DIR NUM_CORES
 
@@ -36,7 +40,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/
 results = $(BUILD_DIR)/$(1)/results/ihp-sg13g2/$(1)/base
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile finish-tile views-tile
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top eco-top
 .PHONY: early early-tile early-top check-floorplan images
 
 # synthesis of a level, then its netlist into the flow's results
@@ -77,6 +81,16 @@ floorplan-tile place-tile cts-tile grt-tile route-tile finish-tile: %-tile:
 
 floorplan-top place-top cts-top grt-top route-top finish-top: %-top:
 	$(call layout_stage,pce_top,$*)
+
+# Post-route repair of the top: the routed database is repaired and routed
+# again into 6_1_fill.odb, and the final report and GDS follow from it.
+eco-top:
+	rm -f $(call results,pce_top)/6_1_fill.odb
+	$(call orfs,pce_top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(call results,pce_top)/6_1_fill.odb
+	$(call orfs,pce_top) do-6_final.sdc do-6_report do-gds
+	ODB_FILE=$(call results,pce_top)/6_final.odb DEF_FILE=$(call results,pce_top)/6_final.def \
+	$(PNR_CMD) flow/scripts/write_def.tcl
 
 # tile abstract: LEF and one Liberty a corner, each in its own session
 ABSTRACT_SOURCE ?= 6_final
@@ -153,7 +167,7 @@ ci_stage = $$(case $$(cat $(CI_BUILD)/ci/$(1)_last) in route|finish) echo route;
 define ci_report
 	ODB_FILE=$(call results_ci,$(1))/$(call ci_db,$(1)).odb SDC_FILE=$(PROJECT_ROOT)/constraints/$(1).sdc \
 	STAGE=$(call ci_stage,$(1)) SLOW_LIBS="$(SLOW_LIBS_$(1))" FAST_LIBS="$(FAST_LIBS_$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
-	CHECK_NETLIST=$(CI_BUILD)/ci/$(1)_final.v \
+	CHECK_NETLIST=$(CI_BUILD)/ci/$(1)_final.v CHECK_SPEF=$(CI_BUILD)/ci/$(1)_final.spef \
 	$(PNR_CMD) flow/scripts/report_stage.tcl > $(CI_BUILD)/ci/$(1)_report.log 2>&1 || true
 endef
 results_ci = $(CI_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base

@@ -50,3 +50,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The tile has no reset synchronizer or other test-only logic, so nothing
+# reads test_mode. The port stays because the floorplan's pin list gives the
+# tile the same test pins as the top.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no logic that depends on test mode; the pin is kept so that the tile's test pins match the top's"

@@ -19,7 +19,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extract routed wires, or take them from the global routes once they exist.
 if {$stage in {route final}} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(CHECK_SPEF)
+    read_spef $::env(CHECK_SPEF)
 } elseif {$stage eq "grt"} {
     global_route -start_incremental
     global_route -end_incremental

@@ -17,6 +17,7 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
 
 # Give each clock its chains: chain 0 to aclk where the level has it.
 set chains_of {}
+set stitched {}
 if {[dict exists $flops aclk]} {
     dict set chains_of aclk 0
     dict set chains_of clk [lrange {1 2 3 4 5 6 7 8} 0 [expr {$::env(SCAN_CHAINS) - 2}]]
@@ -104,5 +105,42 @@ dict for {clock members} $flops {
         }
         $out connect $previous
         puts "Scan chain $chain ($clock): [llength $order] flops"
+        lappend stitched $chain
     }
 }
+
+# Put a buffer between each stitched scan port and its flop, since the port
+# buffers were inserted before the chains existed. The buffer sits at the
+# pin, and detailed placement legalizes it.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+proc buffer_port {term} {
+    upvar port_buffer port_buffer
+    set block [ord::get_db_block]
+    set name [string map {[ _ ] {}} [$term getName]]
+    set buffer [odb::dbInst_create $block $port_buffer "${name}_port_buffer"]
+    set outer [$term getNet]
+    set inner [odb::dbNet_create $block "${name}_port_net"]
+    if {[$term getIoType] eq "INPUT"} {
+        foreach iterm [$outer getITerms] { $iterm connect $inner }
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm X] connect $inner
+    } else {
+        $term disconnect
+        $term connect $inner
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm X] connect $inner
+    }
+    set pin [[lindex [$term getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], [$pin yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+foreach chain $stitched {
+    buffer_port [$block findBTerm "scan_in\[$chain\]"]
+    buffer_port [$block findBTerm "scan_out\[$chain\]"]
+}
+global_connect
+puts "Scan ports: [expr {2 * [llength $stitched]}] buffered"

@@ -1,0 +1,14 @@
+name,figure,value
+pce_tile,bench_tone_cycles,388
+pce_tile,cell_area_um2,902160
+pce_tile,core_area_um2,1.09782e+06
+pce_tile,die_area_um2,1.13058e+06
+pce_tile,excepted_endpoints,0
+pce_tile,exceptions,3
+pce_tile,hold_slack_ns,0.05087
+pce_tile,period_ns,6.666
+pce_tile,power_mw,32.0462
+pce_tile,setup_slack_ns,0.03525
+pce_tile,synth_cells,44400
+pce_tile,timed_endpoints,39277
+pce_tile,wire_length_um,2.20961e+06
