@@ -12,6 +12,7 @@ include tests/xreset/xreset.mk
 include scripts/flat_timing.mk
 include scripts/register_file.mk
 include tests/scan/scan.mk
+include scripts/ir_em.mk
 
 export PROJECT_ROOT BUILD_DIR NUM_CORES
 
