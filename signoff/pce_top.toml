@@ -53,16 +53,23 @@ from = ["u_cdc.request", "u_cdc.acknowledge"]
 reason = "register bridge request and acknowledge toggles, each through a four-flop synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "axi_rst_n"]
-reason = "each domain's reset state is copied into the other domain through a two-flop synchronizer"
+scheme = "reset"
+from = ["u_axi_reset_sync.stage[1]", "u_core_reset_sync.stage[1]"]
+reason = "each domain's synchronized reset state is copied into the other domain through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["irq_level"]
+from = ["u_regs.irq_level"]
 reason = "the interrupt level enters aclk through a two-flop synchronizer before the irq flop"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.held_write", "u_cdc.held_address", "u_cdc.held_write_data", "u_cdc.held_strobe", "u_cdc.held_read_data", "u_cdc.held_error"]
 reason = "bridge command and response words are held from their toggle until the synchronized acknowledge"
+
+# Registers sit at word addresses, and no writable register has a bit above
+# 23, so these AXI4-Lite inputs have no use.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "address bits 1:0 are ignored, and no writable register has bits 31:24, so those write data bits and their strobe are never used"

@@ -28,9 +28,35 @@ foreach net [$block getNets] { dict set nets_before [$net getName] 1 }
 # Repair slew, load and setup on the routed design, then hold.
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Size up small buffers that drive the longest nets, after the repairs,
+# which size them down again, because their wire estimate there fell 10 to
+# 20% short of sign-off's extracted load.
+set strong [[ord::get_db] findMaster sg13g2_buf_4]
+set sized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set xs {}
+    set ys {}
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || [llength $xs] < 2} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    if {$span < $::env(ECO_LONG_NET) || [$driver isDoNotTouch]} continue
+    if {[[$driver getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+    $driver swapMaster $strong
+    incr sized
+}
+puts "ECO: $sized buffers on nets over $::env(ECO_LONG_NET) um sized up"
 detailed_placement
 check_placement -verbose
 
@@ -63,6 +89,14 @@ global_route -end_incremental
 # Route the changed nets and fill the rows again.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# Mend antenna faults on the rerouted nets, then route what the diodes moved.
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

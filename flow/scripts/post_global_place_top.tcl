@@ -49,6 +49,7 @@ foreach term [$block getBTerms] {
 }
 
 set bus_nets {}
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 foreach stage {one two} port {sym_in sym_out} {
     set region [$block findRegion pass_stage_$stage]
     set area [lindex [$region getBoundaries] 0]
@@ -64,9 +65,17 @@ foreach stage {one two} port {sym_in sym_out} {
         if {![llength $cells]} continue
         lassign $cells buffer register
 
-        # Keep the signal flowing east: buffer then register at stage one,
-        # register then buffer at stage two.
-        set order [expr {$stage eq "one" ? [list $buffer $register] : [list $register $buffer]}]
+        # Put an antenna diode at the far end of the bit's long net, because
+        # antenna repair leaves the nets that are kept free of repeaters.
+        set long_net [expr {$stage eq "one" ? [$term getNet] : [[$register findITerm D] getNet]}]
+        set diode [odb::dbInst_create $block $diode_master "${port}_diode_$index"]
+        [$diode findITerm A] connect $long_net
+        $diode setPlacementStatus PLACED
+        [$register getGroup] addInst $diode
+
+        # Keep the signal flowing east: diode, buffer and register at stage
+        # one, diode, register and buffer at stage two.
+        set order [expr {$stage eq "one" ? [list $diode $buffer $register] : [list $diode $register $buffer]}]
         set width 0
         foreach inst $order { incr width [expr {[[$inst getMaster] getWidth] + $site_width}] }
 
@@ -109,4 +118,60 @@ source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 # drivers can still be sized up. This follows the stitching, which joins the
 # chain to stage one's outputs.
 foreach net $bus_nets { $net setDoNotTouch 1 }
+
+# Drive the east edge from stage two with a strong buffer, because the
+# repair leaves the drivers of the kept nets at the smallest size, and a
+# buf_1 over the millimetre to the sym_out pins broke the load limit.
+set bus_driver [[ord::get_db] findMaster sg13g2_buf_4]
+foreach term [$block getBTerms] {
+    if {![string match sym_out* [$term getName]]} continue
+    foreach iterm [[$term getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getInst] swapMaster $bus_driver }
+    }
+}
+
+# Keep every port buffer, because timing repair folded the coef_ready buffer
+# into the logic behind it, and downsized the stage two drivers again.
+set kept 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "Port buffers: $kept kept from repair"
 puts "Symbol bus: [llength $bus_nets] nets kept free of repeaters"
+
+# Put an antenna diode beside every tile input pin, because the tile's
+# abstract has no antenna figures and nets across its edge can break the
+# rule. The diode starts just outside the pin's edge of the tile, and
+# detailed placement moves it into the channel's rows.
+set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set diodes 0
+foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ne $::env(TILE_MASTER)} continue
+    set outline [$tile getBBox]
+    foreach iterm [$tile getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] eq "clk"} continue
+        set pin [$iterm getBBox]
+        set y [expr {max([$core yMin], min([$core yMax] - [$diode_master getHeight], [$pin yMin]))}]
+        if {[$pin xMin] - [$outline xMin] < [$outline xMax] - [$pin xMax]} {
+            set x [expr {[$outline xMin] - $halo - [$diode_master getWidth]}]
+        } else {
+            set x [expr {[$outline xMax] + $halo}]
+        }
+        set diode [odb::dbInst_create $block $diode_master "[$tile getName]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]_diode"]
+        [$diode findITerm A] connect $net
+        $diode setLocation [expr {max([$core xMin], $x)}] $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+}
+global_connect
+puts "Antenna diodes: $diodes beside the tile input pins"

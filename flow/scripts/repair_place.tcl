@@ -1,9 +1,11 @@
-# Setup repair after placement
+# Repair after placement
 
-# Repair setup on the legal placement, so that the tree is built on met
-# paths. The top's long crossings come out of placement unrepaired. The
-# placement stage does not see SETUP_SLACK_MARGIN, so its value is repeated.
+# Keep slew and load in hand on the legal placement, then repair setup, so
+# that the tree is built on met paths. The top's long crossings come out of
+# placement unrepaired, and a weak gate left on a millimetre of the feeder
+# strip missed setup by 0.5 ns at sign-off.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100
 detailed_placement
 check_placement -verbose
