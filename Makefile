@@ -2,7 +2,7 @@
 
 PROJECT_ROOT := $(abspath .)
 BUILD_DIR ?= $(PROJECT_ROOT)/build/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -135,7 +135,7 @@ images:
 CI_BUILD ?= $(PROJECT_ROOT)/build/ci
 CI_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(CI_BUILD)
 CI_STAGES_tile = synth floorplan place cts grt route finish
-CI_STAGES_top = synth floorplan place cts grt route
+CI_STAGES_top = synth floorplan place cts grt route eco
 SLOW_LIBS_pce_tile = $(SLOW_LIB)
 FAST_LIBS_pce_tile = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SLOW_LIBS_pce_top = $(SLOW_LIB) $(SRAM_SLOW_LIB) $(CI_BUILD)/pce_tile/views/pce_tile_slow.lib
@@ -162,8 +162,8 @@ define ci_level
 endef
 
 ci_db = $$(case $$(cat $(CI_BUILD)/ci/$(1)_last) in synth) echo 1_synth;; floorplan) echo 2_floorplan;; place) echo 3_place;; \
-	cts) echo 4_cts;; grt) echo 5_1_grt;; route) echo 5_route;; finish) echo 6_final;; esac)
-ci_stage = $$(case $$(cat $(CI_BUILD)/ci/$(1)_last) in route|finish) echo route;; grt) echo grt;; cts) echo cts;; *) echo place;; esac)
+	cts) echo 4_cts;; grt) echo 5_1_grt;; route) echo 5_route;; finish|eco) echo 6_final;; esac)
+ci_stage = $$(case $$(cat $(CI_BUILD)/ci/$(1)_last) in route|finish|eco) echo route;; grt) echo grt;; cts) echo cts;; *) echo place;; esac)
 
 define ci_report
 	ODB_FILE=$(call results_ci,$(1))/$(call ci_db,$(1)).odb SDC_FILE=$(PROJECT_ROOT)/constraints/$(1).sdc \
@@ -191,3 +191,21 @@ flow-ci:
 	-$(call ci_equivalence,pce_tile)
 	-$(call ci_equivalence,pce_top)
 	python3 scripts/check_flow.py $(CI_BUILD)/ci signoff/pending pce_tile pce_top
+
+# Every level from synthesis to GDS in an empty build folder, then the
+# sign-off command and the project's own checks. Each verdict is printed, and
+# the target fails at the end if any failed.
+SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff
+.PHONY: signoff
+signoff:
+	rm -rf $(BUILD_DIR)/pce_tile $(BUILD_DIR)/pce_top
+	for stage in synth floorplan place cts grt route finish; do $(MAKE) --no-print-directory $$stage-tile || exit 1; done
+	$(MAKE) --no-print-directory views-tile
+	for stage in synth floorplan place cts grt route eco; do $(MAKE) --no-print-directory $$stage-top || exit 1; done
+	@failed=""; \
+	signoff run signoff/pce_tile.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/pce_tile || failed="$$failed pce_tile"; \
+	signoff run signoff/pce_top.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/pce_top || failed="$$failed pce_top"; \
+	for check in check-floorplan scan-flush flat-timing register-file-report ir-em xreset; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every check passed"

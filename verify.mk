@@ -54,14 +54,19 @@ bench:
 
 # sign-off's function checks at both levels
 function:
-	signoff run signoff/pce_tile.toml --only lock,design,bench --out $(PROJECT_ROOT)/build/signoff/function_tile
-	signoff run signoff/pce_top.toml --only lock,design,bench --out $(PROJECT_ROOT)/build/signoff/function_top
+	signoff run signoff/pce_tile.toml --only lock,design,bench,coverage --out $(PROJECT_ROOT)/build/signoff/function_tile
+	signoff run signoff/pce_top.toml --only lock,design,bench,coverage --out $(PROJECT_ROOT)/build/signoff/function_top
 
 mutants:
 	signoff run signoff/pce_top.toml --only mutants --out $(PROJECT_ROOT)/build/signoff/mutants_top
 
 # Run every CI step and report each verdict; fail at the end if any failed.
-CI_STEPS = model unit function mutants flow-ci ci-early ci-floorplan
+CI_STEPS = model unit xreset function mutants flow-ci ci-early ci-floorplan ci-checks
+
+# the project's own checks on the CI flow's final databases
+ci-checks:
+	$(MAKE) --no-print-directory BUILD_DIR=$(CI_BUILD) scan-flush flat-timing flat-timing-cases \
+	  register-file-report register-file-test ir-em ir-em-cases
 
 ci-early:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_BUILD) early

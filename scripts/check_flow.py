@@ -39,7 +39,7 @@ for level in levels:
     last = (read(f'{level}_last') or '').strip()
     if failed_stage:
         fail(level, 'flow', f'stopped at {failed_stage.strip()} (last stage {last or "none"})')
-    if last not in ('route', 'finish'):
+    if last not in ('route', 'finish', 'eco'):
         fail(level, 'unrouted', f'not routed in detail (last stage {last or "none"})')
 
     # constraints: unmatched objects in every log, unconstrained endpoints in the report
@@ -66,8 +66,9 @@ for level in levels:
     if wiring and int(wiring.group(1)):
         fail(level, 'unrouted', f'{wiring.group(1)} wiring faults')
 
-    # router violations, from the last detailed routing pass
-    route_log = read(f'{level}_route.log') or ''
+    # router violations, from the last detailed routing pass (the post-route
+    # repair's where it ran)
+    route_log = read(f'{level}_eco.log') or read(f'{level}_route.log') or ''
     counts = re.findall(r'Number of violations = (\d+)', route_log)
     if counts and int(counts[-1]):
         fail(level, 'drc', f'{counts[-1]} router violations')
