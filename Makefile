@@ -123,12 +123,14 @@ check-floorplan:
 
 # pictures of the placed layouts
 OPENROAD ?= openroad
-layout_image = QT_QPA_PLATFORM=offscreen DEF=$(call results,$(1))/3_place.def LEFS="$(CHECK_LEFS_$(1))" \
-	IMAGE=doc/images/$(1)_placed.png IMAGE_WIDTH=$(2) $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
+layout_image = QT_QPA_PLATFORM=offscreen DEF=$(call results,$(1))/$(3).def LEFS="$(CHECK_LEFS_$(1))" \
+	IMAGE=doc/images/$(1)_$(4).png IMAGE_WIDTH=$(2) $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 
 images:
-	$(call layout_image,pce_tile,360)
-	$(call layout_image,pce_top,1000)
+	$(call layout_image,pce_tile,360,3_place,placed)
+	$(call layout_image,pce_top,1000,3_place,placed)
+	$(call layout_image,pce_tile,360,6_final,routed)
+	$(call layout_image,pce_top,1000,6_final,routed)
 
 # CI flow: both levels from synthesis through detailed routing, then the
 # checks on their reports and the equivalence of the last netlist

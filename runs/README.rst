@@ -6,8 +6,10 @@ this file) exists for each run that decided something. Slacks are at the
 slow corner with 5% OCV and the SDC's uncertainties, hold the worst of both
 corners. Placement hold is before the clock tree. Overflow is the global
 router's, in tracks over its derated capacity. The RTL changed during these
-runs, and each row names its snapshot. Top figures rest on the tile's
-global-route views, so they are estimates.
+runs up to run 07, and each row names its snapshot. Top figures up to run 05
+rest on the tile's global-route views, so they are estimates. From run 08
+on, sign-off rows give sign-off's own worst slack over every corner and
+mode, and the tile views come from the routed tile.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +304,93 @@ global-route views, so they are estimates.
      -
      -
      -
+   * - 08
+     - pce_tile
+     - b54c20e
+     - full sign-off: FAIL (structure, electrical, record)
+     - +0.357
+     - 0
+     - +0.046
+     - 1
+     - 0
+     - 902,971 um2 (82%)
+   * - 08
+     - pce_tile
+     - 2a4faca
+     - full sign-off: PASS
+     - +0.035
+     - 0
+     - +0.051
+     - 2
+     - 0
+     - 902,160 um2 (82%)
+   * - 09
+     - pce_top
+     - 2a4faca
+     - full sign-off: FAIL (structure, crossings, antenna, slack, electrical)
+     - -0.513
+     - -7.293
+     - +0.097
+     - 323
+     - 0
+     - 431,750 um2 of cells (88% with macros)
+   * - 09
+     - pce_top
+     - uncommitted
+     - detailed route and repair, margins 0.25 ns and 15%, diodes (sign-off slack, electrical, antenna)
+     - -0.297
+     - -2.220
+     - +0.083
+     - 323
+     - 0
+     -
+   * - 09
+     - pce_top
+     - uncommitted
+     - as above, wires over 500 um buffered at placement
+     - -0.414
+     - -4.662
+     -
+     - 604
+     - 0
+     -
+   * - 09
+     - pce_top
+     - uncommitted
+     - max wire length dropped, post-route margin 0.6 ns
+     - -0.431
+     - -7.906
+     -
+     -
+     - 0
+     -
+   * - 09
+     - pce_top
+     - uncommitted
+     - setup margin 0.8 ns before routing
+     - met (figure not kept)
+     - 0
+     -
+     - 713
+     - 0
+     -
+   * - 09
+     - pce_top
+     - 6276855
+     - long-net drivers sized up, port buffers kept (sign-off slack, electrical, antenna pass)
+     - +0.188
+     - 0
+     - +0.111
+     - 554
+     - 0
+     -
+   * - 09
+     - both
+     - 6b85990
+     - make flow-ci with the post-route repair: equivalent to the RTL at both levels
+     - tile +0.510, top +0.239
+     - 0
+     - tile +0.070, top +0.043
+     - tile 2, top 554
+     - 0
+     - 6,090,403 um2 (88%)
