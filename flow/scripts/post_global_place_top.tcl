@@ -68,7 +68,7 @@ foreach stage {one two} port {sym_in sym_out} {
         # Put an antenna diode at the far end of the bit's long net, because
         # antenna repair leaves the nets that are kept free of repeaters.
         set long_net [expr {$stage eq "one" ? [$term getNet] : [[$register findITerm D] getNet]}]
-        set diode [odb::dbInst_create $block $diode_master "${port}_diode_$index"]
+        set diode [odb::dbInst_create $block $diode_master "${port}_diode_[string map {[ {} ] {}} $index]"]
         [$diode findITerm A] connect $long_net
         $diode setPlacementStatus PLACED
         [$register getGroup] addInst $diode
