@@ -201,6 +201,29 @@ to be touched. Repair can size their drivers but adds no repeater, because
 the only rows between the gaps are in the band below the SRAMs, away from
 the lanes.
 
+Timing repair and antennas
+--------------------------
+
+The long wires of the north band are where the top's timing is decided.
+The band is about 110 um high and densely filled, so repair buffers are
+legalized away from their nets, and sign-off's slow corner, which takes
+1.12 times the extracted capacitance, read a read data path along the
+feeder strip 0.6 to 0.7 ns later than the flow's own extraction. The top's
+flow therefore repairs setup to 0.8 ns before routing
+(``SETUP_SLACK_MARGIN``) and keeps 15% of every slew and load limit in hand.
+After detailed routing, ``make eco-top`` repairs the routed database on
+extracted wires to 0.6 ns of setup and 0.1 ns of hold, sizes the small
+buffers on nets over 800 um up to ``sg13g2_buf_4`` (the repair sizes them
+down again), and routes the changed nets again. The port buffers are kept
+from repair, because it folded one into the logic behind it, and the stage
+two drivers of ``sym_out`` are ``sg13g2_buf_4``, since they drive the
+millimetre to the east edge.
+
+The symbol bus nets are kept free of repeaters, so antenna repair leaves
+them alone. An ``sg13g2_antennanp`` sits beside each bus sink inside its
+stage's fence. The tile's abstract has no antenna figures, so a diode also
+sits beside each of the 384 tile input pins.
+
 Clock tree
 ----------
 
@@ -211,9 +234,14 @@ is then made a ``sg13g2_buf_16`` (``SRAM_CLOCK_BUFFER``), because the macro's
 clock pin slowed a small leaf buffer by about 0.4 ns and made the read late. The tiles' timing
 views give their clock insertion delay, which the tree builder counts when
 it balances. It reaches the tile clock pins at about 1.0 ns, and its report
-of 1.7 ns of skew (latencies of 0.93 to 2.62 ns) includes that delay. Flat
-timing across the levels has not been run, so the balance between the
-tiles' registers and the top's is not yet checked.
+of 1.7 ns of skew (latencies of 0.93 to 2.62 ns) includes that delay. ``make flat-timing`` times both levels' final netlists and parasitics
+together, with every tile copy annotated. On the build of ``make flow-ci``
+at commit ``6b85990`` the flat figures equal the top's own at the slow
+corner (+0.239 ns setup, +0.117 ns hold in func mode) and stay within 5 ps at
+the fast one, so the tree's balance between the tiles' registers and the
+top's costs nothing that the views hide. Paths through the tile ports read
+up to 42 ps better in hold from the views than flat, and in shift mode the
+reset paths into the tiles read 1.5 ns better in setup from the views.
 
 Tile views
 ----------
@@ -221,14 +249,14 @@ Tile views
 ``make views-tile`` writes the tile's LEF and one Liberty view a corner from
 the routed database (``6_final``), each corner in its own session, timed by
 extracted parasitics. ``ABSTRACT_SOURCE=5_1_grt`` writes them from the
-global route instead. Top timing from these views is an estimate.
+global route instead. Top timing from such global-route views is an estimate.
 
 CI flow
 -------
 
 ``make flow-ci`` builds both levels from synthesis in ``build/ci``, the tile
-through detailed routing, fill and its views, and the top as far as its
-stages go through detailed routing. Each level's last database is then
+through detailed routing, fill and its views, and the top through detailed
+routing and its post-route repair. Each level's last database is then
 reported and checked, and its netlist is proved equal to the RTL. The
 target fails on a stage that stops, an unconstrained endpoint, a constraint
 that matches nothing, an illegal placement, an unconnected supply, a wiring

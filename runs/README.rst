@@ -394,3 +394,13 @@ mode, and the tile views come from the routed tile.
      - tile 2, top 554
      - 0
      - 6,090,403 um2 (88%)
+   * - 10
+     - pce_top
+     - 6fe58d6
+     - full sign-off: OPEN (control mutants, listed); every other check passes
+     - +0.188
+     - 0
+     - +0.111
+     - 554
+     - 0
+     - 449,930 um2 of cells (88% with macros)
