@@ -23,3 +23,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: 64% utilization of the 731,800 um2 of cells that the
+# frozen RTL synthesizes to gives a core of 1,143,438 um2, and the tile's die,
+# edge margins included, stays within it.
+[[goal]]
+figure = "die_area_um2"
+max = 1143438
