@@ -71,10 +71,29 @@ stage_db_cts = 4_cts
 stage_db_grt = 5_1_grt
 stage_db_route = 5_route
 stage_db_finish = 6_final
+stage_files_floorplan = 2_*
+stage_files_place = 3_*
+stage_files_cts = 4_*
+stage_files_grt = 5_1_* route.guide
+stage_files_route = 5_2_* 5_3_* 5_route.*
+stage_files_finish = 6_*
+
+# Extract the final layout with OpenROAD's extractor, which sign-off uses, in
+# place of the router's own, whose wire resistance came out at half.
+define extract_final
+	EXTRACT_LEFS="$(CHECK_LEFS_$(1))" EXTRACT_DEF=$(call results,$(1))/6_final.def \
+	EXTRACT_SPEF=$(call results,$(1))/6_final.spef EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/extract.tcl
+endef
+
+# A stage is run anew each time: its own results go first, because the flow
+# would keep them while its inputs are older, and it does not track hooks.
 define layout_stage
+	cd $(call results,$(1)) 2>/dev/null && rm -f $(stage_files_$(2)) || true
 	$(call orfs,$(1)) $(2)
 	ODB_FILE=$(call results,$(1))/$(stage_db_$(2)).odb DEF_FILE=$(call results,$(1))/$(stage_db_$(2)).def \
 	$(PNR_CMD) flow/scripts/write_def.tcl
+	$(if $(filter finish,$(2)),$(call extract_final,$(1)))
 endef
 
 floorplan-tile place-tile cts-tile grt-tile route-tile finish-tile: %-tile:
@@ -92,13 +111,14 @@ eco-top:
 	$(call orfs,pce_top) do-6_final.sdc do-6_report do-gds
 	ODB_FILE=$(call results,pce_top)/6_final.odb DEF_FILE=$(call results,pce_top)/6_final.def \
 	$(PNR_CMD) flow/scripts/write_def.tcl
+	$(call extract_final,pce_top)
 
 # tile abstract: LEF and one Liberty a corner, each in its own session
 ABSTRACT_SOURCE ?= 6_final
 views-tile:
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typ fast; do \
-	  RESULTS=$(call results,pce_tile) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEWS=$(TILE_VIEWS) CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RESULTS=$(call results,pce_tile) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEWS=$(TILE_VIEWS) CORNER=$$corner RC_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LEVEL_SDC=$(PROJECT_ROOT)/constraints/pce_tile.sdc \
 	  $(PNR_CMD) flow/scripts/write_views.tcl || exit 1; \
 	done
@@ -123,6 +143,7 @@ check-floorplan:
 
 # pictures of the placed layouts
 OPENROAD ?= openroad
+export EXTRACTOR = $(OPENROAD)
 layout_image = QT_QPA_PLATFORM=offscreen DEF=$(call results,$(1))/$(3).def LEFS="$(CHECK_LEFS_$(1))" \
 	IMAGE=doc/images/$(1)_$(4).png IMAGE_WIDTH=$(2) $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 
@@ -171,6 +192,7 @@ define ci_report
 	ODB_FILE=$(call results_ci,$(1))/$(call ci_db,$(1)).odb SDC_FILE=$(PROJECT_ROOT)/constraints/$(1).sdc \
 	STAGE=$(call ci_stage,$(1)) SLOW_LIBS="$(SLOW_LIBS_$(1))" FAST_LIBS="$(FAST_LIBS_$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
 	CHECK_NETLIST=$(CI_BUILD)/ci/$(1)_final.v CHECK_SPEF=$(CI_BUILD)/ci/$(1)_final.spef \
+	CHECK_LEFS="$(subst $(BUILD_DIR),$(CI_BUILD),$(CHECK_LEFS_$(1)))" \
 	$(PNR_CMD) flow/scripts/report_stage.tcl > $(CI_BUILD)/ci/$(1)_report.log 2>&1 || true
 endef
 results_ci = $(CI_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base

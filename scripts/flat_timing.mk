@@ -24,3 +24,10 @@ flat-timing-cases:
 	@$(call flat_case,case_one_net_tile,TILE_SPEF_u_tile2=$(FLAT_CASES)/flat_one_net_tile.spef,drivers in u_tile2 have no parasitics)
 	@$(call flat_case,case_tight_hold,FLAT_EXTRA_SDC=$(FLAT_CASES)/flat_tight_hold.sdc,flat_timing.func.slow.hold .* not pending)
 	@echo "flat-timing-cases: both bad inputs failed as expected"
+
+# Flow timing against a sign-off run's parasitics, for the run records
+.PHONY: timing-residual
+timing-residual:
+	@test -n "$(SIGNOFF_RUN_TILE)" -a -n "$(SIGNOFF_RUN_TOP)" || { echo "timing-residual: give SIGNOFF_RUN_TILE and SIGNOFF_RUN_TOP"; exit 1; }
+	PNR_CMD="$(PNR_CMD)" PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) python3 scripts/timing_residual.py pce_tile $(SIGNOFF_RUN_TILE)
+	PNR_CMD="$(PNR_CMD)" PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) python3 scripts/timing_residual.py pce_top $(SIGNOFF_RUN_TOP)

@@ -16,6 +16,16 @@ if {$session eq "extract"} {
 
 # read the libraries of one corner
 set corner $::env(CORNER)
+
+# Each SPEF is read with the corner's capacitance spread, as sign-off reads
+# it, from a copy in the session's folder.
+set ::env(RC_CORNER) $corner
+source $::env(PROJECT_ROOT)/flow/scripts/corner_rc.tcl
+set ::spef_copies 0
+proc corner_spef {path} {
+    incr ::spef_copies
+    return [corner_spef_copy $path $::corner [pwd] parasitics_${::corner}_$::spef_copies.spef]
+}
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 set stdcell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C.lib fast sg13g2_stdcell_fast_1p32V_m40C.lib} $corner]
 set sram_lib [dict get {slow slow_1p08V_125C.lib fast fast_1p32V_m55C.lib} $corner]
@@ -34,12 +44,12 @@ switch $session {
         read_verilog $::env(TILE_NETLIST)
         read_verilog $::env(TOP_NETLIST)
         link_design -hier pce_top
-        read_spef $::env(TOP_SPEF)
+        read_spef [corner_spef $::env(TOP_SPEF)]
         foreach instance $::env(TILE_INSTANCES) {
             set spef $::env(TILE_SPEF)
             if {[info exists ::env(TILE_SPEF_$instance)]} { set spef $::env(TILE_SPEF_$instance) }
             puts "flat_timing: $instance parasitics from $spef"
-            read_spef -path $instance $spef
+            read_spef -path $instance [corner_spef $spef]
         }
         set sdc $::env(TOP_SDC)
     }
@@ -48,13 +58,13 @@ switch $session {
         read_lef $::env(TILE_VIEWS)/pce_tile.lef
         read_verilog $::env(TOP_NETLIST)
         link_design pce_top
-        read_spef $::env(TOP_SPEF)
+        read_spef [corner_spef $::env(TOP_SPEF)]
         set sdc $::env(TOP_SDC)
     }
     tile {
         read_verilog $::env(TILE_NETLIST)
         link_design pce_tile
-        read_spef $::env(TILE_SPEF)
+        read_spef [corner_spef $::env(TILE_SPEF)]
         set sdc $::env(TILE_SDC)
     }
     default {

@@ -81,12 +81,18 @@ foreach extra $::env(EXTRA_SDC) {
     read_sdc $extra
 }
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 
-# read the routed parasitics
-read_spef $::env(SPEF_FILE)
+# Read the routed parasitics with the corner's capacitance spread, as
+# sign-off reads them, from copies beside the report.
+set ::env(RC_CORNER) $corner
+source $::env(PROJECT_ROOT)/flow/scripts/corner_rc.tcl
+corner_rc_estimates [list $corner]
+set copies [file dirname [file normalize $::env(RF_SECTIONS)]]
+set stem [file rootname [file tail $::env(RF_SECTIONS)]]
+read_spef [corner_spef_copy $::env(SPEF_FILE) $corner $copies ${stem}_own.spef]
 if {$instance ne ""} {
-    foreach tile $::env(TILE_INSTANCES) { read_spef -path $tile $::env(TILE_SPEF_FILE) }
+    set tile_spef [corner_spef_copy $::env(TILE_SPEF_FILE) $corner $copies ${stem}_tile.spef]
+    foreach tile $::env(TILE_INSTANCES) { read_spef -path $tile $tile_spef }
 }
 puts $out "corner $corner mode func instance [expr {$instance eq "" ? "tile" : $instance}]"
 

@@ -17,6 +17,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
+# wire RC of each corner as sign-off reads it (capacitance x 1.12 slow, x 0.88 fast)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/corner_rc.tcl
+
 # floorplan
 export CORE_UTILIZATION = 64
 export TILE_UTILIZATION = 0.64

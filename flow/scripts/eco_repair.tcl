@@ -2,15 +2,15 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 set block [ord::get_db_block]
 
 # Time against the built tree and the extracted wires.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+extract_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_corner_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 puts "ECO: before repair"
 report_worst_slack -max -digits 3
 report_tns -digits 3
@@ -28,7 +28,20 @@ foreach net [$block getNets] { dict set nets_before [$net getName] 1 }
 # Repair slew, load and setup on the routed design, then hold.
 remove_fillers
 global_route -start_incremental
+
+# Free the port buffers for load repair only, which sizes them for the
+# extracted wire. Timing repair must leave them, because it folds them into
+# logic.
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        lappend port_buffers $inst
+        $inst setDoNotTouch 0
+    }
+}
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+foreach inst $port_buffers { $inst setDoNotTouch 1 }
+puts "ECO: [llength $port_buffers] port buffers open to load repair"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -102,9 +115,8 @@ global_connect
 check_placement -verbose
 
 # Check the result with fresh extraction.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+extract_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_corner_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 puts "ECO: after repair"
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -15,13 +15,13 @@ read_sdc $::env(SDC_FILE)
 if {$stage ne "place"} {
     set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/corner_rc.tcl
+corner_rc_estimates {slow fast}
 
 # Extract routed wires, or take them from the global routes once they exist.
 if {$stage in {route final}} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(CHECK_SPEF)
-    read_spef $::env(CHECK_SPEF)
+    extract_spef $::env(CHECK_SPEF) $::env(CHECK_LEFS)
+    read_corner_spef $::env(CHECK_SPEF) {slow fast}
 } elseif {$stage eq "grt"} {
     global_route -start_incremental
     global_route -end_incremental

@@ -28,11 +28,13 @@ close $copy
 
 set ::clock_tree_built 1
 read_sdc $views/pce_tile_views.sdc
-source $platform/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/corner_rc.tcl
+corner_rc_estimates [list $corner]
 
 # Extract a routed tile. A tile taken at global route is timed by its routes.
 if {$source_db in {5_route 6_final}} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    extract_spef $views/pce_tile_views.spef [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef]
+    read_corner_spef $views/pce_tile_views.spef [list $corner]
 } else {
     global_route -start_incremental
     global_route -end_incremental
