@@ -10,6 +10,15 @@ proc net_cells {net} {
     lmap iterm [$net getITerms] { $iterm getInst }
 }
 
+# the instance terminals of a net, antenna diodes left out
+proc logic_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { lappend pins $iterm }
+    }
+    return $pins
+}
+
 # the net on the other signal terminal of a buffer
 proc buffer_far_net {buffer net} {
     foreach iterm [$buffer getITerms] {
@@ -129,6 +138,31 @@ foreach term [$block getBTerms] {
         if {[$iterm isOutputSignal]} { [$iterm getInst] swapMaster $bus_driver }
     }
 }
+
+# Put a buffer back on every input port whose buffer the timing-driven
+# placement's repair replaced with logic (est_valid lost its buffer so).
+set restored 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$term getIoType] ne "INPUT"} continue
+    if {[$term getName] in {clk aclk}} continue
+    set loads [logic_pins $net]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set name [string map {[ _ ] {}} [$term getName]]
+    insert_buffer -net [get_name [get_nets -of_objects [get_ports [$term getName]]]] -buffer_cell sg13g2_buf_2 \
+        -buffer_name ${name}_port_buffer -net_name ${name}_port
+    incr restored
+}
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$term getIoType] ne "OUTPUT"} continue
+    set cells [logic_pins $net]
+    if {[llength $cells] != 1 || ![string match sg13g2_buf* [[[[lindex $cells 0] getInst] getMaster] getName]]} {
+        utl::error FLW 931 "Output port [$term getName] is not driven by a buffer alone."
+    }
+}
+puts "Port buffers: $restored input buffers put back"
 
 # Keep every port buffer, because timing repair folded the coef_ready buffer
 # into the logic behind it, and downsized the stage two drivers again.
