@@ -13,6 +13,7 @@ include scripts/flat_timing.mk
 include scripts/register_file.mk
 include tests/scan/scan.mk
 include scripts/ir_em.mk
+include scripts/handoff.mk
 
 export PROJECT_ROOT BUILD_DIR NUM_CORES
 
