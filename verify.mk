@@ -42,6 +42,11 @@ unit-%:
 	grep -q "^PASS" $(VERIFY_DIR)/tb_$*.log
 
 # four-tile chain against the reference model
+.PHONY: schedule-check
+# schedule model against the chain test at 375 and 380 cycles, with its bad cases
+schedule-check:
+	CHAIN_FILES="$(CHAIN_FILES)" model/tests/schedule_check.sh $(PROJECT_ROOT)/build/schedule/check 375 380
+
 chain:
 	mkdir -p $(VERIFY_DIR)
 	$(call verilate,tb_pce_chain,$(CHAIN_FILES))
@@ -61,7 +66,7 @@ mutants:
 	signoff run signoff/pce_top.toml --only mutants --out $(PROJECT_ROOT)/build/signoff/mutants_top
 
 # Run every CI step and report each verdict; fail at the end if any failed.
-CI_STEPS = model unit xreset function mutants flow-ci ci-early ci-floorplan ci-checks
+CI_STEPS = model schedule-check unit xreset function mutants flow-ci ci-early ci-floorplan ci-checks
 
 # the project's own checks on the CI flow's final databases
 ci-checks:
