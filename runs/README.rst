@@ -404,3 +404,83 @@ mode, and the tile views come from the routed tile.
      - 554
      - 0
      - 449,930 um2 of cells (88% with macros)
+   * - 12
+     - pce_top
+     - uncommitted
+     - post-route repair, capacitance spread of each corner in the flow, margins 0.3/0.15 ns (sign-off slack)
+     - +0.112
+     - 0
+     - +0.094
+     - 557
+     - 0
+     -
+   * - 12
+     - pce_top
+     - uncommitted
+     - as above, input port buffers put back (sign-off slack, electrical)
+     - +0.003
+     - 0
+     - +0.100
+     - 502
+     - 0
+     -
+   * - 12
+     - pce_top
+     - uncommitted
+     - wires over 800 um cut at placement (sign-off slack)
+     - -0.242
+     -
+     - +0.038
+     - 903
+     - 0
+     -
+   * - 12
+     - pce_top
+     - uncommitted
+     - wires cut after the clock tree too (sign-off slack)
+     - -0.133
+     -
+     - +0.090
+     - 1,064
+     - 0
+     -
+   * - 12
+     - both
+     - 21851ea
+     - OpenROAD's extractor in the flow (sign-off slack, electrical)
+     - tile +0.567, top +0.052
+     - 0
+     - tile +0.042, top +0.073
+     - top 557
+     - 0
+     -
+   * - 12
+     - pce_top
+     - 21851ea
+     - hold margin 0.05 ns, port buffers sized for their load (sign-off slack, electrical)
+     - +0.204
+     - 0
+     - +0.054
+     - 539
+     - 0
+     -
+   * - 13
+     - pce_top
+     - uncommitted
+     - global route, band below the east gap held to 50% density
+     -
+     -
+     -
+     - 2,294 (failed)
+     -
+     -
+   * - 13
+     - pce_top
+     - uncommitted
+     - global route, AXI4-Lite pins in the middle gap
+     -
+     -
+     -
+     - 2,152
+     -
+     -
