@@ -42,6 +42,10 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
+# The tile holds no SRAM. Its bench is the top-level testbench with the tile
+# as dut.u_tile0, whose feeder and output banks instantiate the SRAM, so the
+# bench and the gate-level runs need the SRAM's model: without this entry
+# neither builds (MODMISSING on rtl/pce_sram.sv).
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
