@@ -1,43 +1,201 @@
 Lehigh-PCE integration notes
 ============================
 
-Constraints
------------
+``pce_top`` is a hard macro of 3,741.12 x 1,870.56 um in IHP SG13G2. Its
+signals use Metal1 to TopMetal1, and its grid uses Metal5, TopMetal1 and
+TopMetal2. It holds four copies of the hardened tile ``pce_tile`` and twelve
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs, and it runs ``clk`` at 150 MHz
+and ``aclk`` at 75 MHz. The floorplan, grid, clock trees and scan chains are
+derived in the specification. You integrate the block from the views below,
+and the interface specification tells you what its ports do.
+
+Views
+-----
+
+``make handoff`` writes every view of both levels from the final databases
+of the flow build, into ``build/handoff/pce_tile`` and
+``build/handoff/pce_top``. It then runs the hand-off check and writes its
+report to ``build/handoff/handoff_check.txt``. In the names below, ``LEVEL``
+is ``pce_tile`` or ``pce_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - layout; the top's is merged with the layouts of its four tiles and
+       twelve SRAMs
+   * - ``LEVEL.lef``
+     - abstract: outline, pins, supply pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (the
+       SRAM's fast view is at -55 C)
+   * - ``LEVEL_synth.v``
+     - synthesized netlist
+   * - ``LEVEL_final.v``
+     - final netlist without the cells that have no output (fill, decap and
+       antenna diodes)
+   * - ``LEVEL_final_physical.v``
+     - final netlist with every cell and the supply connections
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - extracted parasitics of each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode as they resolve on the routed block
+   * - ``pce_tile_register_file.txt``, ``pce_top_register_file_u_tileK.txt``
+     - register-file report of the tile alone and of each tile copy in the
+       top
+
+Each Liberty corner is written in its own session from the routed database,
+with the parasitics extracted once and scaled to that corner. A model is
+timed with propagated clocks and no source latency, from a copy of the
+level's constraints without ``set_driving_cell`` and without the derates,
+because your level applies its own derates to the model's arcs. The models
+carry timing only, with no power.
+
+To time a level that uses ``pce_top``, read its LEF after the technology LEF
+and the kit's cell and SRAM LEFs, and one Liberty model a corner. To time
+``pce_top`` flat, read ``pce_tile_final.v`` and ``pce_top_final.v`` with the
+SPEF of both levels at the same corner, one tile SPEF for each of
+``u_tile0`` to ``u_tile3``. ``make flat-timing`` does this.
+
+The hand-off check reads each LEF and Liberty model back, reads each SDC
+back on the final netlist, counts the macros in the top's GDS, and compares
+each level's port timing from its own Liberty model with flat timing of both
+levels at every corner, within 0.025 ns either way.
+The largest difference found by the hand-off check is given in the release run's record in runs/.
+
+The reset inputs are the exception. Their bound is a path delay that ignores
+clock latency, which a Liberty arc cannot carry, so the model times them as
+recovery checks and has no removal arc. In the check's run, the model read
+``rst_n`` up to 2.3 ns and ``aresetn`` up to 1.1 ns more slack than flat
+timing (slow corner). You must therefore time ``rst_n`` and ``aresetn`` by
+the 6.666 ns bound below, not by the model.
+
+Pins
+----
+
+Every signal pin is a 0.2 x 0.8 um shape on the die edge. The positions are
+those of the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - span (um)
+   * - north
+     - ``est_*`` (68)
+     - Metal4
+     - x 802.08 to 981.12
+   * - north
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``clk``, ``rst_n``,
+       ``aclk``, ``aresetn``, ``scan_out`` (46)
+     - Metal4
+     - x 1,782.24 to 1,958.88
+   * - north
+     - ``s_axi_*``, ``irq`` (107)
+     - Metal4
+     - x 2,759.04 to 2,940.00
+   * - south
+     - ``coef_*`` (133)
+     - Metal4
+     - x 1,810.08 to 1,931.04
+   * - west
+     - ``sym_in`` (268)
+     - Metal5 (238), Metal3 (30)
+     - y 1,711.08 to 1,858.92
+   * - east
+     - ``sym_out`` (268)
+     - Metal5 (238), Metal3 (30)
+     - y 1,711.08 to 1,858.92
+
+Bit n of ``sym_in`` and bit n of ``sym_out`` are at the same height, so the
+chip's symbol bus can run straight through the block's row.
+
+``VDD`` and ``VSS`` are the straps of the top's grid. On TopMetal2 they run
+the full width of the block, 2.2 um wide, with ``VDD`` and ``VSS``
+alternating every 37.8 um (24 ``VDD`` and 25 ``VSS`` straps). On TopMetal1
+they run north to south at a pitch of 75.6 um. The chip's grid joins the
+block on the TopMetal2 straps, which is also where the IR checks put the
+supply. The abstract obstructs every layer over the whole block, so your
+wires meet it only at its pins.
+
+The tile's own supply pins are its Metal5 straps (2.2 um wide, 37.8 um
+pitch), which the top joins from TopMetal1 above them.
+
+Constraints and port budgets
+----------------------------
 
 The constraints are ``constraints/pce_top.sdc`` and
 ``constraints/pce_tile.sdc``. Each reads its mode from ``SIGNOFF_MODE``
 (``func`` or ``shift``). Without it, as in the layout flow, the func clocks
 apply and ``scan_en`` is left free, so that shift paths get hold repair. The
 top's flow holds ``test_mode`` low, because it is static in every mode and,
-left free, it times the reset bypass from its north pin across the die. Port
-delays count from the mean clock arrival at the registers, through
-``at_mean_arrival``.
+left free, it would time the reset bypass from its north pin across the die.
+Port delays count from the mean clock arrival at the registers.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - func
-     - shift
-   * - ``clk``
-     - 6.666 ns
-     - 40 ns
-   * - ``aclk``
-     - 13.332 ns
-     - 40 ns
-   * - setup uncertainty
-     - 0.2 ns (clk), 0.4 ns (aclk)
-     - 1.2 ns
-   * - hold uncertainty
-     - 0.05 ns
-     - 0.05 ns
-   * - top port budgets
-     - the specification's, by interface
-     - 10 ns
-   * - tile port budgets
-     - 3.6 ns
-     - 10 ns
+   * - ports
+     - clock
+     - func, in and out (ns)
+     - shift, in and out (ns)
+   * - ``est_*``
+     - ``clk``
+     - 2.7
+     - 10
+   * - ``coef_*``
+     - ``clk``
+     - 3.3
+     - 10
+   * - ``sym_in``, ``sym_out``
+     - ``clk``
+     - 3.0
+     - 10
+   * - ``s_axi_*``, ``irq``
+     - ``aclk``
+     - 5.3
+     - 10
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``aclk``
+     - 2.7
+     - 10
+   * - other scan ports, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 2.7
+     - 10
+   * - ``rst_n``, ``aresetn``
+     - none
+     - 6.666 path delay, no hold check
+     - 6.666 path delay, no hold check
+   * - tile ports (inside the top)
+     - ``clk``
+     - 3.6
+     - 10
 
+Every port is driven by a ``sg13g2_buf_4`` and loaded with 15 fF. The minimum
+delay of every port is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func period (ns)
+     - shift period (ns)
+     - setup uncertainty (ns)
+   * - ``clk``
+     - 6.666
+     - 40
+     - 0.2 func, 1.2 shift
+   * - ``aclk``
+     - 13.332
+     - 40
+     - 0.4 func, 1.2 shift
+
+Hold uncertainty is 0.05 ns, and the derates are 5% early and late.
 ``aclk`` is set to exactly twice the core period, 1 ps under its limit,
 because the timer finds no common period for 6.666 ns and 13.333 ns and
 then times paths between the clocks over 0 ns.
@@ -48,15 +206,14 @@ the output half of one tile, one channel crossing and the input half of the
 next. With a budget B on both sides, each half keeps 6.666 - B inside its
 tile, and the channel gets 2B - 6.666, out of which the setup uncertainty
 (0.2 ns) and the clock arrival difference between the tiles are paid. B =
-3.6 ns leaves each half 3.07 ns and the channel 0.53 ns, of which 0.33 ns
-for its 30 um of wire and the arrival difference. The top's own paths to
-and from a tile (feeder, writer, register bank) get the same 3.6 ns.
+3.6 ns leaves each half 3.07 ns and the channel 0.53 ns. The top's own paths
+to and from a tile (feeder, writer, register bank) get the same 3.6 ns.
 
-Every crossing keeps a bound of one core period (``set_max_delay
--ignore_clock_latency 6.666``) with its hold check removed, and each has its
-reason beside it in the file. The constraints find the crossings by these
-instance names, and a synchronizer's first stage is bit 0 of its ``stage``
-register:
+Every crossing between the clocks keeps a bound of one core period
+(``set_max_delay -ignore_clock_latency 6.666``) with its hold check removed,
+and each has its reason beside it in the constraints. They find the
+crossings by these instance names, and a synchronizer's first stage is bit 0
+of its ``stage`` register:
 
 .. list-table::
    :header-rows: 1
@@ -90,179 +247,119 @@ register:
      - port
      - the reset synchronizers (every reset pin in test mode)
 
-Floorplan
----------
+Resets and test mode
+--------------------
 
-The top outline is the 2:1 rectangle of the 7 mm2 limit, 3,741.12 x
-1,870.56 um, because the cells and macros at 62% would need more. Its core
-leaves 10.08 um at each side and two rows (7.56 um) at the bottom and top,
-which gives 3,720.96 x 1,852.20 um. The tile's outline is derived from that
-core. From south to north the core holds:
+Connect ``rst_n`` and ``aresetn`` to resets that are asserted
+asynchronously and held for at least 80 ns. Each is released inside the
+block through a two-flop synchronizer of its own clock, and the interface
+specification gives what each does alone. ``test_mode`` must be tied low in
+function. In scan test it is held high, which bypasses the reset
+synchronizers, so that the tester drives the reset pin of every flop through
+``rst_n`` and ``aresetn``. ``scan_en`` is low in function and selects shift
+in scan test, with both clocks at 25 MHz.
 
-.. list-table::
-   :header-rows: 1
+Inside the top, each tile takes the core reset on its ``rst_n`` (the
+synchronized one in function, ``rst_n`` itself in test mode), its index tied
+on ``cfg_tile``, and ``scan_en`` and ``test_mode`` from the top's ports. The
+tile has no reset synchronizer, so nothing in it reads ``test_mode``.
 
-   * - item
-     - height (um)
-   * - lower output strip
-     - 118.78
-   * - writer channel
-     - 80.00
-   * - upper output strip
-     - 118.78
-   * - gap to the tile row
-     - 30.00
-   * - tile row
-     - H
-   * - north band
-     - 110 or more
-   * - feeder strip
-     - 118.78
-
-The gap below the tile row is a single channel, because the upper strip's
-pins face the writer channel and its north edge has none. The north band
-keeps at least 110 um, since it holds the feeder, the sequencer, the
-register bank and bridge, both pass-through stages (536 registers) and 60
-bits of the symbol bus. The tile's die height is therefore at most 1,852.20 -
-3 x 118.78 - 80 - 30 - 110 = 1,275.86 um (``TILE_HEIGHT``), which is 333 rows
-and a die of 1,273.86 um.
-
-Across, four tiles, three 30 um channels and two 40 um corridors must fit
-in 3,720.96 um, so a tile is at most (3,720.96 - 170) / 4 = 887.74 um wide
-(``TILE_MAX_WIDTH``). It must also cover its 784.48 um output RAM
-(``TILE_MIN_WIDTH``). The tile's floorplan takes the height and sizes the
-width from the synthesized cell area at 64%. Where that width passes the
-limit, the tile is held at the limit and runs denser, and the floorplan
-warns (FLW-913).
+Scan chains
+-----------
 
 .. list-table::
    :header-rows: 1
 
-   * - tile outline
-     - value
-   * - cell area (LEF, before scan)
-     - 708,971 um2
-   * - core
-     - 872.16 x 1,258.74 um
-   * - die
-     - 887.52 x 1,273.86 um
-   * - aspect (height over width)
-     - 1.44
-   * - utilization at the floorplan
-     - 64.6%
+   * - ``scan_in``, ``scan_out`` bits
+     - chain
+     - clock
+     - flops
+   * - 0
+     - top chain 0
+     - ``aclk``
+     - 95
+   * - 1 to 3
+     - top chains 1 to 3
+     - ``clk``
+     - 1,383 each
+   * - 4k+4 to 4k+7
+     - tile k chains 0 to 3
+     - ``clk``
+     - 1,842 each
 
-Note that the tile row has 0.9 um left across. Any growth of the tile's
-cell area now raises its utilization instead of its width.
+The 20 chains have their own ports and are not joined, so no chain holds
+more than 1,842 flops. Every flop is a mux-D scan flop
+(``sg13g2_sdfrbpq_1`` or ``_2``) that shifts on the rising edge of its
+clock. ``make scan-flush`` shifts a pattern through every chain of both
+final netlists and reads it back bit-exact.
 
-Top placement
--------------
+What the views leave out
+------------------------
 
-The top's floorplan and placement hooks place these groups of cells. Each
-is found by query, from the SRAM outputs, the symbol bus ports or the macro
-positions.
+Both abstracts obstruct every layer that the level uses over its whole
+outline (Metal1 to Metal5 for the tile, Metal1 to TopMetal2 for the top), so
+they show no free track and no wire inside. They carry the antenna figures
+of their pins: the gate area of every input that reaches a gate (all but
+``test_mode`` in the tile and the 13 unread AXI4-Lite input bits at the
+top), and the diffusion and partial metal areas. They carry no metal
+density. Metal density is not checked by the DRC run and is left to the
+chip's fill.
 
-.. list-table::
-   :header-rows: 1
+The Liberty models carry no power, so a chip power or IR tool must take the
+block's current from the figures below. They have no removal arcs on the
+reset inputs (see Views).
 
-   * - group
-     - place
-   * - read data registers of each SRAM (64 a macro)
-     - four rows (``CAPTURE_ROWS``) along the macro's data-out edge, outside
-       its 5 um halo
-   * - pass-through stage one and its input buffers
-     - the middle gap of the feeder strip, each bit on the row of its lane
-   * - pass-through stage two and its output buffers
-     - the east gap of the feeder strip, each bit on the row of its lane
-   * - AXI4-Lite slave, bridge and register bank
-     - by the placer, in the band below the east gap, which the stage
-       regions leave free
-   * - tile channels
-     - soft blockages, kept clear of logic
-
-The macro placer's soft blockages are removed, since every macro is placed
-by the floorplan and those blockages would cover the read data rows and the
-north band's ends. Each stage region reaches from the core's north edge
-down to six rows (``STAGE_SPARE_ROWS``) below the lowest band lane. After
-global placement each bit's port buffer and stage register are put on the
-row of its lane, and the port buffer joins the stage's group, so that
-legalization keeps it in the gap. The top then repairs setup once after
-detailed placement.
-
-Bit n of ``sym_in`` and ``sym_out`` share one lane. Bits 0 to 59 run in the
-north band on the 60 tracks just below the feeder strip's halo, one bit a
-track on Metal3 and Metal5 in turn. Bits 60 to 267 run on Metal5 over the
-feeder strip, spread evenly over the 252 tracks that the SRAM straps leave
-free. Each SRAM has one VSS and one VDD strap on Metal5 for each of its
-supply zones. Note that the bus must not fill a gcell's tracks, because the
-router derates every layer by 0.1 and then moves bits off their lanes.
-
-The port nets and the nets from stage one to stage two are marked as not
-to be touched. Repair can size their drivers but adds no repeater, because
-the only rows between the gaps are in the band below the SRAMs, away from
-the lanes.
-
-Timing repair and antennas
---------------------------
-
-The long wires of the north band are where the top's timing is decided.
-The band is about 110 um high and densely filled, so repair buffers are
-legalized away from their nets, and sign-off's slow corner, which takes
-1.12 times the extracted capacitance, read a read data path along the
-feeder strip 0.6 to 0.7 ns later than the flow's own extraction. The top's
-flow therefore repairs setup to 0.8 ns before routing
-(``SETUP_SLACK_MARGIN``) and keeps 15% of every slew and load limit in hand.
-After detailed routing, ``make eco-top`` repairs the routed database on
-extracted wires to 0.6 ns of setup and 0.1 ns of hold, sizes the small
-buffers on nets over 800 um up to ``sg13g2_buf_4`` (the repair sizes them
-down again), and routes the changed nets again. The port buffers are kept
-from repair, because it folded one into the logic behind it, and the stage
-two drivers of ``sym_out`` are ``sg13g2_buf_4``, since they drive the
-millimetre to the east edge.
-
-The symbol bus nets are kept free of repeaters, so antenna repair leaves
-them alone. An ``sg13g2_antennanp`` sits beside each bus sink inside its
-stage's fence. The tile's abstract has no antenna figures, so a diode also
-sits beside each of the 384 tile input pins.
-
-Clock tree
-----------
-
-The SRAM clock pins are taken off the clock net before the tree is built,
-and each is then put on the leaf net of its own read data registers, so
-that the macro and its capture registers see one edge. That leaf's driver
-is then made a ``sg13g2_buf_16`` (``SRAM_CLOCK_BUFFER``), because the macro's
-clock pin slowed a small leaf buffer by about 0.4 ns and made the read late. The tiles' timing
-views give their clock insertion delay, which the tree builder counts when
-it balances. It reaches the tile clock pins at about 1.0 ns, and its report
-of 1.7 ns of skew (latencies of 0.93 to 2.62 ns) includes that delay. ``make flat-timing`` times both levels' final netlists and parasitics
-together, with every tile copy annotated. On the build of ``make flow-ci``
-at commit ``6b85990`` the flat figures equal the top's own at the slow
-corner (+0.239 ns setup, +0.117 ns hold in func mode) and stay within 5 ps at
-the fast one, so the tree's balance between the tiles' registers and the
-top's costs nothing that the views hide. Paths through the tile ports read
-up to 42 ps better in hold from the views than flat, and in shift mode the
-reset paths into the tiles read 1.5 ns better in setup from the views.
-
-Tile views
-----------
-
-``make views-tile`` writes the tile's LEF and one Liberty view a corner from
-the routed database (``6_final``), each corner in its own session, timed by
-extracted parasitics. ``ABSTRACT_SOURCE=5_1_grt`` writes them from the
-global route instead. Top timing from such global-route views is an estimate.
-
-CI flow
+Figures
 -------
 
-``make flow-ci`` builds both levels from synthesis in ``build/ci``, the tile
-through detailed routing, fill and its views, and the top through detailed
-routing and its post-route repair. Each level's last database is then
-reported and checked, and its netlist is proved equal to the RTL. The
-target fails on a stage that stops, an unconstrained endpoint, a constraint
-that matches nothing, an illegal placement, an unconnected supply, a wiring
-fault or unrouted level, a router violation, negative setup or hold slack,
-or an equivalence check that does not pass. A miss listed in
-``signoff/pending`` under ``LEVEL.KEY`` (for example ``pce_top.drc``) is
-reported and does not fail the target. The equivalence check holds
-``scan_en`` low and leaves the scan outputs out. At the top, with two
-clocks, glitches and crossings are not checked by it.
+Any figure that rests on an abstract or on a typical-only SRAM view is
+marked as an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - power at the workload's activity, typical corner
+     - 26.5 mW a tile, 38.7 mW of top cells and SRAMs, 144.5 mW in all
+     - ``make ir-em`` on the flow build at commit ``37f18b0`` with the flow
+       changes of this landing; estimate
+   * - power at 0.2 transitions a cycle, typical corner
+     - 91.8 mW a tile, 121.1 mW of top cells and SRAMs, 488.4 mW in all
+     - ``make ir-em IR_EM_ACTIVITY=0.2``, same build; estimate
+   * - power, sign-off
+     - 174.31 mW (pce_top), 32.05 mW (pce_tile)
+     - sign-off ``power`` of runs 10 and 08, the testbench's workload on the
+       final netlist; the top's figure is an estimate, because it charges
+       each tile with the tile's own run
+   * - static IR drop at the workload's activity
+     - tile 0.147% (VDD), 0.167% (VSS); top 0.758% (VDD), 1.264% (VSS, over
+       its 1.0% share); at a tile cell 0.161% (VDD), 0.176% (VSS)
+     - ``make ir-em``, same build; estimate
+   * - static IR drop at 0.2 transitions a cycle
+     - tile 0.258%, 0.246%; top 0.735%, 0.646%; at a tile cell 0.304%,
+       0.275%
+     - ``make ir-em IR_EM_ACTIVITY=0.2``, same build; estimate
+   * - electromigration, worst ratio to the technology LEF's DC limit
+     - 0.48 at the workload, 0.43 at 0.2 (top VSS Metal1 rail); tile 0.12
+       and 0.20
+     - ``make ir-em``, same build; estimate at the top
+   * - port timing, model against flat
+     - within 0.025 ns at every corner, reset inputs excepted
+     - ``make handoff``
+   * - register file, worst read setup and write hold
+     - +0.769 ns (``rot1_read``, slow), +0.233 ns (``rot0_write``, fast), in
+       the tile and in each copy
+     - register-file reports of ``make handoff``
+
+The IR drop at a tile cell is the top's drop at that tile's supply pins
+added to the tile's own drop. The activity is that of the testbench's
+sustained workload run on the final netlists, the source that sign-off's
+power check also uses. At the top, each tile is a block that draws the power
+of the tile's own run through the pins of its abstract, and each SRAM draws
+the power of its typical view through its pins, so the top's figures are
+estimates. The SRAMs' internal grids are not modelled. The top's VSS miss
+lies in the rows of pass-through stage one at the north edge of the core,
+where the symbol bus switches 0.50 times a cycle. If your symbol data
+switch less, the drop there falls with them.

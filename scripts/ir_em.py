@@ -11,6 +11,167 @@ import tomllib
 
 RAILS = ('VDD', 'VSS')
 
+
+# Turn a simulator dump of the workload run into one activity file a level:
+# each net's transitions per ns and the share of time it is high, by the
+# flat net names of the final netlists.
+def activity(argv):
+    import numpy
+
+    parser = argparse.ArgumentParser(prog='ir_em.py activity')
+    parser.add_argument('--vcd', required=True)
+    parser.add_argument('--scope', required=True, help='dotted path of the design in the dump')
+    parser.add_argument('--tile', required=True, help='tile instance whose bits the tile run takes')
+    parser.add_argument('--period', type=float, required=True, help='core clock period in ns')
+    parser.add_argument('--out', required=True)
+    options = parser.parse_args(argv)
+
+    # read the header: each code's width and the flat names of its bits
+    scope = options.scope.split('.')
+    path = []
+    signals = {}
+    timescale = []
+    units = {'s': 1e9, 'ms': 1e6, 'us': 1e3, 'ns': 1.0, 'ps': 1e-3, 'fs': 1e-6}
+    dump = open(options.vcd, 'rb')
+    print(f'activity: reading {options.vcd}')
+    for line in dump:
+        words = line.decode(errors='replace').split()
+        if not words:
+            continue
+        if words[0] == '$timescale' or (timescale and timescale[-1] != '$end'):
+            timescale.extend(words)
+        elif words[0] == '$scope':
+            path.append(words[2].lstrip('\\'))
+        elif words[0] == '$upscope':
+            path.pop()
+        elif words[0] == '$var' and path[:len(scope)] == scope:
+            width, code, name = int(words[2]), words[3], words[4].lstrip('\\')
+            if words[1] == 'parameter':
+                continue
+            prefix = '.'.join(path[len(scope):] + [name])
+            found = re.match(r'\[(-?\d+):(-?\d+)\]$', words[5]) if len(words) > 6 else None
+            if found:
+                high, low = int(found.group(1)), int(found.group(2))
+                step = -1 if high >= low else 1
+                names = [f'{prefix}[{index}]' for index in range(high, low + step, step)]
+            else:
+                names = [prefix] if width == 1 else [f'{prefix}[{index}]' for index in range(width - 1, -1, -1)]
+            if len(names) != width:
+                sys.exit(f'ERROR {options.vcd}: {prefix} has {len(names)} names for {width} bits')
+            entry = signals.setdefault(code, {'width': width, 'names': []})
+            entry['names'].extend(names)
+        elif words[0] == '$enddefinitions':
+            break
+    if not signals:
+        sys.exit(f'ERROR {options.vcd}: nothing under {options.scope}')
+    found = re.match(r'(\d+)\s*([munpf]?s)$', ' '.join(word for word in timescale if not word.startswith('$')))
+    if not found:
+        sys.exit(f'ERROR {options.vcd}: timescale not read: {" ".join(timescale)}')
+    tick_ns = int(found.group(1)) * units[found.group(2)]
+
+    # Count a one-bit code's transitions and time high as its changes come.
+    # Wider codes keep their changes and fold them into bit counts in
+    # blocks, so that memory stays bounded.
+    scalars = {}
+    for code, entry in signals.items():
+        entry.update(times=[], values=[], toggles=numpy.zeros(entry['width']), high=numpy.zeros(entry['width']))
+        if entry['width'] == 1:
+            scalars[code.encode()] = [ord('x'), 0, 0, 0, entry]
+    vectors = {code.encode(): entry for code, entry in signals.items() if entry['width'] > 1}
+
+    def fold(entry, end=None):
+        times, values = entry['times'], entry['values']
+        if end is not None:
+            times = times + [end]
+            values = values + [values[-1]]
+        if len(times) < 2:
+            return
+        width = entry['width']
+        padded = [value.rjust(width, value[0] if value[0] in 'xz' else '0')[-width:] for value in values]
+        bits = numpy.frombuffer(''.join(padded).encode(), dtype=numpy.uint8).reshape(len(padded), width) == ord('1')
+        spans = numpy.diff(numpy.array(times, dtype=numpy.float64))
+        entry['toggles'] += (bits[1:] != bits[:-1]).sum(axis=0)
+        entry['high'] += (bits[:-1] * spans[:, None]).sum(axis=0)
+        entry['times'], entry['values'] = entry['times'][-1:], entry['values'][-1:]
+
+    one = ord('1')
+    hash_sign = ord('#')
+    scalar_heads = set(b'01xzXZ')
+    vector_heads = set(b'bB')
+    now = 0
+    for line in dump:
+        head = line[0] if line else 0
+        if head in scalar_heads:
+            state = scalars.get(line[1:].rstrip())
+            if state is None:
+                continue
+            if state[0] == one:
+                state[3] += now - state[1]
+            if (head == one) != (state[0] == one):
+                state[2] += 1
+            state[0] = head
+            state[1] = now
+        elif head == hash_sign:
+            now = int(line[1:])
+        elif head in vector_heads:
+            value, code = line[1:].split()
+            entry = vectors.get(code)
+            if entry is None:
+                state = scalars.get(code)
+                if state is not None:
+                    if state[0] == one:
+                        state[3] += now - state[1]
+                    if (value[-1] == one) != (state[0] == one):
+                        state[2] += 1
+                    state[0] = value[-1]
+                    state[1] = now
+                continue
+            entry['times'].append(now)
+            entry['values'].append(value.decode().lower())
+            if len(entry['times']) >= 4096:
+                fold(entry)
+    end = now
+    if end <= 0:
+        sys.exit(f'ERROR {options.vcd}: no time passed')
+    for entry in vectors.values():
+        if entry['times']:
+            fold(entry, end)
+    for value, since, toggles, high, entry in scalars.values():
+        entry['toggles'][0] = toggles
+        entry['high'][0] = high + (end - since if value == one else 0)
+
+    # write one file a level
+    span_ns = end * tick_ns
+    cycles = span_ns / options.period
+    os.makedirs(options.out, exist_ok=True)
+    tile_prefix = options.tile + '.'
+    outputs = {'pce_tile': [], 'pce_top': []}
+    for entry in signals.values():
+        for index, name in enumerate(entry['names']):
+            bit = index % entry['width']
+            row = (name, entry['toggles'][bit] / span_ns, entry['high'][bit] / end)
+            if name.startswith(tile_prefix):
+                outputs['pce_tile'].append((name[len(tile_prefix):],) + row[1:])
+            elif not re.match(r'u_tile\d+\.', name):
+                outputs['pce_top'].append(row)
+    for level, rows in outputs.items():
+        file_name = os.path.join(options.out, f'activity_{level}.csv')
+        with open(file_name, 'w') as file:
+            file.write('name,density,duty\n')
+            for name, density, duty in sorted(rows):
+                file.write(f'{name},{density:.6g},{duty:.4f}\n')
+        # Leave out the nets that switch at clock rate from the mean.
+        rates = [density * options.period for _, density, _ in rows]
+        data = [rate for rate in rates if rate < 1.5]
+        mean = sum(data) / len(data) if data else 0.0
+        print(f'activity: {level} {len(rows)} bits over {cycles:.0f} cycles ({span_ns:.1f} ns), '
+              f'{len(rates) - len(data)} at clock rate, the others at {mean:.4f} transitions a cycle on average')
+    return 0
+
+
+if len(sys.argv) > 1 and sys.argv[1] == 'activity':
+    sys.exit(activity(sys.argv[2:]))
+
 parser = argparse.ArgumentParser()
 parser.add_argument('--tile', required=True, help='output folder of the tile run')
 parser.add_argument('--top', required=True, help='output folder of the top run')

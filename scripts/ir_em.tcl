@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+set block [ord::get_db_block]
 
 # wire loads from the level's own parasitics, else extracted here
 if {[info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)]} {
@@ -22,13 +23,52 @@ if {[info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
 
-# power at the workload's activity
-puts "ir_em: power at activity $::env(ACTIVITY)"
-set_power_activity -global -activity $::env(ACTIVITY)
+# Give each input port and net the transitions and duty that the workload
+# run's file holds for it, or else give every net the same activity. A net
+# that the file leaves out gets its activity from the logic that drives it.
+if {$::env(ACTIVITY) eq "workload"} {
+    set file [open $::env(ACTIVITY_FILE)]
+    gets $file header
+    if {$header ne "name,density,duty"} {
+        error "ir_em: $::env(ACTIVITY_FILE) has no activity header"
+    }
+    set ports 0
+    set nets 0
+    set missing 0
+    while {[gets $file line] >= 0} {
+        lassign [split $line ,] name density duty
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+            set_power_activity -input_ports [get_ports $name] -density $density -duty $duty
+            incr ports
+            continue
+        }
+        set net [$block findNet $name]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL"} {
+            incr missing
+            continue
+        }
+        set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set_power_activity -pins $pin -density $density -duty $duty
+        incr nets
+    }
+    close $file
+    puts "ir_em: power at the workload's activity, $ports input ports and $nets nets annotated, $missing bits not in the netlist"
+
+    # Stop on a file of another netlist, whose nets would fall back to
+    # activities guessed from their drivers.
+    if {$missing > 0.01 * ($ports + $nets + $missing)} {
+        error "ir_em: $missing of [expr {$ports + $nets + $missing}] bits of $::env(ACTIVITY_FILE) are not in the netlist"
+    }
+} else {
+    puts "ir_em: power at activity $::env(ACTIVITY)"
+    set_power_activity -global -activity $::env(ACTIVITY)
+}
+report_activity_annotation > $out/activity.rpt
 report_power -digits 4 > $out/power.rpt
 report_power -format json -digits 4 > $out/power.json
 
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set blocks [open $out/blocks.csv w]
 puts $blocks "instance,master,power_w"
