@@ -69,7 +69,9 @@
       "+test=framing",
       "+test=numeric",
       "+test=resets",
-      "+test=irq"
+      "+test=irq",
+      "+test=coldstart +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=coldstart +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -269,6 +269,35 @@ Word ``w`` of RAM ``k`` holds halves ``2w`` (bits 31:0) and ``2w+1`` (bits
 63:32) of tile ``k``'s results, as listed in the specification, section
 "Results". Halves 16 to 24 are scaled by ``2^-SCALE``.
 
+Coefficient latency
+-------------------
+
+A batch's coefficients can be drained at most 6,493 ``clk`` cycles after its
+start bound. The start bound of batch ``n`` is the latest of these times:
+
+* 389 cycles after its last estimate beat is accepted,
+* 389 cycles after the last beat of the previous drain from its output bank
+  (batch number mod 2, counted from 0 at each update) is accepted,
+* 397 cycles after the release of ``aresetn``,
+* the start bound of the batch before it plus 6,224 cycles.
+
+From the cycle after the bound, a strobe that finds no drain running and no
+older batch waiting starts the drain of the batch, and ``coef_valid`` rises
+within 12 cycles of the strobe. A batch whose banks are free therefore waits
+at most 6,882 cycles from its last beat, and batches that arrive back to
+back can be drained every 6,224 cycles.
+
+The figures come from the slot grid. A ready batch starts at the next slot
+boundary, at most ``SLOT_CYCLES`` (389) cycles later, and its 16 tones take
+consecutive slots, so the start of batch ``n`` is also at least 16 slots
+(6,224 cycles) after that of batch ``n - 1``. The last tone starts 15 slots
+(5,835 cycles) after the first, and its last result leaves tile 3 at most 655
+cycles after its slot starts, the longest tone latency measured in the
+four-tile chain test (the schedule model gives 619). The scaler and the writer
+take 3 more cycles to mark the bank complete. While ``aresetn`` is asserted,
+and for 8 cycles after its release while the reset state crosses into
+``clk``, no batch starts.
+
 Symbol bus
 ----------
 
@@ -403,3 +432,43 @@ may still be performed once; no access is ever performed twice. A transfer that 
 in the first ``aclk`` cycle after a release waits for ``awready`` or
 ``arready`` and then completes normally. In ``test_mode`` the synchronizers
 are bypassed and both resets act directly.
+
+Outputs outside a transfer
+--------------------------
+
+Outside a transfer, and while their domain is in reset, the outputs hold the
+values below in every cycle. You can rely on these values and on no others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - while not valid
+     - while its domain is in reset
+   * - ``est_ready``
+     - as in the estimate stream's table
+     - low, and low after the release until the next write of ``START``
+   * - ``coef_first``, ``coef_last``
+     - low
+     - low
+   * - ``coef_data``
+     - the last beat's data, because it changes only at an edge that leaves
+       ``coef_valid`` high
+     - kept, with no reset; undefined from power-up to the first beat
+   * - ``s_axi_rdata``
+     - the last read response's data, because it changes only at an edge
+       that raises ``s_axi_rvalid``
+     - kept, with no reset
+   * - ``s_axi_rresp``, ``s_axi_bresp``
+     - the last response of the channel
+     - OKAY, and OKAY after the release until the next response
+   * - ``sym_out``
+     - ``sym_in`` two cycles earlier
+     - ``sym_in`` two cycles earlier
+   * - ``irq``
+     - set by ``STATUS`` and ``IRQ_ENABLE``
+     - low while ``aresetn`` is asserted; from the fourth ``aclk`` edge after
+       ``rst_n`` is asserted, low until the next write of ``START``
+
+Note that ``coef_data`` and ``s_axi_rdata`` have no reset, so a beat or a
+read response that a reset cuts in its first cycle leaves its data on the bus.

@@ -71,6 +71,16 @@ package pce_tb_pkg;
   localparam int BATCH_BEATS = 512;
   localparam int DRAIN_BEATS = 416;
 
+  // drain latency bound, in clk cycles
+  localparam int SLOT = pce_pkg::SLOT_CYCLES;
+  localparam int BATCH_SLOTS_CYCLES = BATCH_TONES * SLOT;
+
+  // Take the longest tone latency that the four-tile chain test measured,
+  // because the schedule model's 619 cycles is an estimate of the built tile.
+  localparam int TONE_LATENCY_MAX = 655;
+  localparam int COMPLETE_AFTER_START = (BATCH_TONES - 1) * SLOT + TONE_LATENCY_MAX + 3;
+  localparam int AXI_RELEASE_CYCLES = 8;
+
   // tone contents
   typedef enum int {
     TONE_DOMINANT,
@@ -88,6 +98,8 @@ package pce_tb_pkg;
     bit first;
     bit last;
     int update;
+    int batch;
+    bit drains;
   } est_beat_t;
 
   typedef struct {
@@ -307,6 +319,8 @@ package pce_tb_pkg;
         estimates[index].first = (batch == 0 && t == 0 && b == 0);
         estimates[index].last = (t == BATCH_TONES - 1 && b == TONE_BEATS - 1);
         estimates[index].update = update;
+        estimates[index].batch = batch;
+        estimates[index].drains = 1'b0;
       end
       for (int b = 0; b < 26; b++) begin
         index = 26 * t + b;
@@ -327,7 +341,10 @@ package pce_tb_pkg;
     coef_beat_t coefficients[DRAIN_BEATS];
     logic [1:0] flags;
     build_batch(update_config[update], update, batch, tone_kind, estimates, coefficients, flags);
-    foreach (estimates[i]) est_stage.push_back(estimates[i]);
+    foreach (estimates[i]) begin
+      estimates[i].drains = expect_results;
+      est_stage.push_back(estimates[i]);
+    end
     if (expect_results) begin
       update_flags[update] |= flags;
       foreach (coefficients[i]) coef_stage.push_back(coefficients[i]);
@@ -342,6 +359,8 @@ package pce_tb_pkg;
       beat.first = 1'b0;
       beat.last = last_at_end && (i == count - 1);
       beat.update = update;
+      beat.batch = -1;
+      beat.drains = 1'b0;
       est_stage.push_back(beat);
     end
   endfunction

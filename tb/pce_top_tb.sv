@@ -21,7 +21,12 @@ module pce_top_tb;
   logic rst_n;
   logic aresetn;
 
+  // Raise both resets for the first picosecond, so that their fall clears every
+  // flop before the first clock edge even when the run starts from a random state.
   initial begin
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    #0.001;
     rst_n = 1'b0;
     aresetn = 1'b0;
   end
@@ -113,8 +118,8 @@ module pce_top_tb;
 
   // error accounting
 
-  int errors[NUM_CLASSES];
-  int printed[NUM_CLASSES];
+  int errors[NUM_CLASSES] = '{default: 0};
+  int printed[NUM_CLASSES] = '{default: 0};
   bit finishing = 1'b0;
 
   function automatic void fail(int cls, string message);
@@ -142,6 +147,7 @@ module pce_top_tb;
       total += errors[cls];
     end
     $display("%s: %0d clk cycles, %0.1f us simulated", test_name, clk_cycle, $realtime / 1000.0);
+    if (latency_margin_min < (1 << 30)) $display("%s: smallest margin to the drain latency bound %0d cycles", test_name, latency_margin_min);
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", total);
     $finish;
@@ -245,6 +251,27 @@ module pce_top_tb;
     axi_reset_rise = $realtime;
   endtask
 
+  // Drive the clk inputs from one process INPUT_SKEW after each edge, because a
+  // delayed assignment costs a process of its own in every cycle.
+  logic est_valid_next = 1'b0;
+  logic [63:0] est_data_next = '0;
+  logic est_first_next = 1'b0;
+  logic est_last_next = 1'b0;
+  logic coef_ready_next = 1'b1;
+  logic coef_sym_strobe_next = 1'b0;
+  logic [267:0] sym_in_next = '0;
+
+  always @(posedge clk) begin
+    #(INPUT_SKEW);
+    est_valid = est_valid_next;
+    est_data = est_data_next;
+    est_first = est_first_next;
+    est_last = est_last_next;
+    coef_ready = coef_ready_next;
+    coef_sym_strobe = coef_sym_strobe_next;
+    sym_in = sym_in_next;
+  end
+
   // estimate stream driver
 
   est_beat_t est_queue[$];
@@ -267,6 +294,7 @@ module pce_top_tb;
       est_accepted++;
       if (!start_issued.exists(beat.update))
         fail(HANDSHAKE, $sformatf("estimate beat of update %0d accepted before its START", beat.update));
+      if (beat.last && beat.drains) batch_arrived(beat.update, beat.batch);
       est_presenting = 1'b0;
     end
     if (est_flush) begin
@@ -286,15 +314,15 @@ module pce_top_tb;
       end
     end
     if (est_presenting) begin
-      est_valid <= #(INPUT_SKEW) 1'b1;
-      est_data <= #(INPUT_SKEW) est_queue[0].data;
-      est_first <= #(INPUT_SKEW) est_queue[0].first;
-      est_last <= #(INPUT_SKEW) est_queue[0].last;
+      est_valid_next = 1'b1;
+      est_data_next = est_queue[0].data;
+      est_first_next = est_queue[0].first;
+      est_last_next = est_queue[0].last;
     end else begin
-      est_valid <= #(INPUT_SKEW) 1'b0;
-      est_data <= #(INPUT_SKEW) {rng32(), rng32()};
-      est_first <= #(INPUT_SKEW) rng_chance(50);
-      est_last <= #(INPUT_SKEW) rng_chance(50);
+      est_valid_next = 1'b0;
+      est_data_next = {rng32(), rng32()};
+      est_first_next = rng_chance(50);
+      est_last_next = rng_chance(50);
     end
   end
 
@@ -386,13 +414,118 @@ module pce_top_tb;
                                   expected.update, expected.batch, expected.tone, expected.beat,
                                   coef_last, expected.last));
         end
-        if (drain_beats == DRAIN_BEATS) in_drain = 1'b0;
+        if (drain_beats == DRAIN_BEATS) begin
+          in_drain = 1'b0;
+          batch_drained();
+        end
       end
       coef_previous_valid = (coef_valid === 1'b1);
       coef_previous_ready = coef_ready;
       coef_previous_beat = {coef_first, coef_last, coef_data};
     end
-    coef_ready <= #(INPUT_SKEW) rng_chance(coef_ready_percent);
+    coef_ready_next = rng_chance(coef_ready_percent);
+  end
+
+  // drain latency bound of every batch
+
+  typedef struct {
+    int update;
+    int batch;
+    longint last_beat;
+  } waiting_batch_t;
+
+  waiting_batch_t waiting_batches[$];
+  longint bank_drained_cycle[2] = '{-100000, -100000};
+  longint previous_start_bound = -100000;
+  longint axi_low_cycle = 0;
+  longint drain_end_cycle = -100000;
+  longint latency_deadline = -1;
+  longint latency_margin_min = 1 << 30;
+  bit latency_valid_previous = 1'b0;
+
+  function automatic void batch_arrived(int update, int batch);
+    waiting_batch_t entry;
+    entry.update = update;
+    entry.batch = batch;
+    entry.last_beat = clk_cycle;
+    waiting_batches.push_back(entry);
+  endfunction
+
+  function automatic longint start_bound();
+    longint bound;
+    waiting_batch_t head;
+    head = waiting_batches[0];
+    bound = head.last_beat + SLOT;
+    if (bank_drained_cycle[head.batch % 2] + SLOT > bound) bound = bank_drained_cycle[head.batch % 2] + SLOT;
+    if (axi_low_cycle + AXI_RELEASE_CYCLES + SLOT > bound) bound = axi_low_cycle + AXI_RELEASE_CYCLES + SLOT;
+    if (previous_start_bound + BATCH_SLOTS_CYCLES > bound) bound = previous_start_bound + BATCH_SLOTS_CYCLES;
+    return bound;
+  endfunction
+
+  always @(negedge rst_n) begin
+    waiting_batches.delete();
+    bank_drained_cycle = '{-100000, -100000};
+    previous_start_bound = -100000;
+    latency_deadline = -1;
+  end
+
+  always @(posedge clk) begin
+    longint complete_bound;
+    if (!aresetn) axi_low_cycle = clk_cycle;
+    if (rst_n && waiting_batches.size() > 0) begin
+      complete_bound = start_bound() + COMPLETE_AFTER_START;
+
+      // a drain that starts: note how far ahead of the bound the batch was
+      if (coef_valid === 1'b1 && !latency_valid_previous && complete_bound - clk_cycle < latency_margin_min)
+        latency_margin_min = complete_bound - clk_cycle;
+
+      // a strobe after the bound, with no drain running, must start the drain
+      if (coef_sym_strobe && !in_drain && clk_cycle - drain_end_cycle > 1 && clk_cycle > complete_bound
+          && latency_deadline < 0)
+        latency_deadline = clk_cycle + drain_latency_limit;
+      if (latency_deadline >= 0 && in_drain) begin
+        latency_deadline = -1;
+      end else if (latency_deadline >= 0 && clk_cycle > latency_deadline) begin
+        fail(THROUGHPUT, $sformatf("update %0d batch %0d not drained at a strobe %0d cycles after its bound (last beat at cycle %0d)",
+                                   waiting_batches[0].update, waiting_batches[0].batch, clk_cycle - complete_bound,
+                                   waiting_batches[0].last_beat));
+        latency_deadline = -1;
+      end
+    end
+    latency_valid_previous = (coef_valid === 1'b1);
+  end
+
+  // the drained batch leaves the list and frees its bank
+  function automatic void batch_drained();
+    drain_end_cycle = clk_cycle;
+    if (waiting_batches.size() > 0) begin
+      previous_start_bound = start_bound();
+      bank_drained_cycle[waiting_batches[0].batch % 2] = clk_cycle;
+      void'(waiting_batches.pop_front());
+    end
+  endfunction
+
+  // coefficient outputs outside a beat, and est_ready from a core reset until START
+  logic [127:0] coef_data_previous;
+  bit core_idle = 1'b1;
+  bit core_reset_since_sample = 1'b0;
+  int irq_after_core_reset = -1;
+
+  always @(negedge rst_n) begin
+    core_idle = 1'b1;
+    core_reset_since_sample = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (clk_cycle > 2) begin
+      if (coef_valid !== 1'b1 && (coef_first !== 1'b0 || coef_last !== 1'b0))
+        fail(HANDSHAKE, $sformatf("coef_first %b, coef_last %b while coef_valid is low", coef_first, coef_last));
+      if (coef_valid !== 1'b1 && !core_reset_since_sample && coef_data !== coef_data_previous)
+        fail(HANDSHAKE, "coef_data changed while coef_valid is low");
+      if (core_idle && est_ready !== 1'b0) fail(RESET, "est_ready high after a core reset with no START since");
+    end
+    coef_data_previous = coef_data;
+    core_reset_since_sample = 1'b0;
   end
 
   task automatic commit_coefficients();
@@ -437,7 +570,7 @@ module pce_top_tb;
     end else if (strobe_mode == STROBE_RANDOM) begin
       pulse = rng_chance(strobe_percent);
     end
-    coef_sym_strobe <= #(INPUT_SKEW) pulse;
+    coef_sym_strobe_next = pulse;
     if (coef_sym_strobe) begin
       last_strobe_cycle = clk_cycle;
       strobes_given++;
@@ -462,7 +595,7 @@ module pce_top_tb;
     else sym_checked++;
     sym_history[1] = sym_history[0];
     sym_history[0] = sym_in;
-    sym_in <= #(INPUT_SKEW) {rng32(), rng32(), rng32(), rng32(), rng32(), rng32(), rng32(), rng32(), rng32()};
+    sym_in_next = {rng32(), rng32(), rng32(), rng32(), rng32(), rng32(), rng32(), rng32(), rng32()};
   end
 
   // AXI4-Lite master
@@ -607,6 +740,11 @@ module pce_top_tb;
   axi_request_t read_requests[$];
   int writes_served = 0;
   int reads_served = 0;
+
+  // Callers wait on these events rather than on their own condition, because
+  // every inlined wait adds a trigger that each evaluation step computes.
+  event write_done;
+  event read_done;
   logic [1:0] write_result;
   bit write_result_completed;
   logic [1:0] read_result;
@@ -621,6 +759,7 @@ module pce_top_tb;
       serve_write(request.address, request.data, request.strobes, write_result, write_result_completed);
       void'(write_requests.pop_front());
       writes_served++;
+      ->write_done;
     end
   end
 
@@ -632,6 +771,7 @@ module pce_top_tb;
       serve_read(request.address, read_result_data, read_result, read_result_completed);
       void'(read_requests.pop_front());
       reads_served++;
+      ->read_done;
     end
   end
 
@@ -642,9 +782,13 @@ module pce_top_tb;
     request.address = address;
     request.data = data;
     request.strobes = strobes;
+    if (address == ADDR_CTRL && data[0] && strobes[0]) begin
+      core_idle = 1'b0;
+      irq_after_core_reset = -1;
+    end
     ticket = writes_served + write_requests.size() + 1;
     write_requests.push_back(request);
-    wait (writes_served >= ticket);
+    while (writes_served < ticket) @(write_done);
     response = write_result;
     completed = write_result_completed;
   endtask
@@ -658,7 +802,7 @@ module pce_top_tb;
     request.strobes = 'x;
     ticket = reads_served + read_requests.size() + 1;
     read_requests.push_back(request);
-    wait (reads_served >= ticket);
+    while (reads_served < ticket) @(read_done);
     data = read_result_data;
     response = read_result;
     completed = read_result_completed;
@@ -747,6 +891,35 @@ module pce_top_tb;
       r_previous_ready = s_axi_rready;
       r_previous_beat = {s_axi_rresp, s_axi_rdata};
     end
+  end
+
+  // response fields hold between responses, and aresetn returns the responses to OKAY
+  logic [31:0] rdata_previous;
+  logic [1:0] rresp_previous;
+  logic [1:0] bresp_previous;
+  bit axi_reset_since_sample = 1'b0;
+
+  always @(negedge aresetn) axi_reset_since_sample = 1'b1;
+  always @(negedge rst_n) irq_after_core_reset = 0;
+
+  always @(posedge aclk) begin
+    if (aclk_cycle > 2) begin
+      if (!aresetn && (s_axi_bresp !== RESP_OKAY || s_axi_rresp !== RESP_OKAY))
+        fail(RESET, $sformatf("bresp %b, rresp %b during aresetn", s_axi_bresp, s_axi_rresp));
+      if (s_axi_rvalid !== 1'b1 && !axi_reset_since_sample && s_axi_rdata !== rdata_previous)
+        fail(HANDSHAKE, $sformatf("s_axi_rdata changed from %h to %h while s_axi_rvalid is low", rdata_previous, s_axi_rdata));
+      if (s_axi_rvalid !== 1'b1 && s_axi_rresp !== (axi_reset_since_sample ? RESP_OKAY : rresp_previous))
+        fail(HANDSHAKE, "s_axi_rresp changed while s_axi_rvalid is low");
+      if (s_axi_bvalid !== 1'b1 && s_axi_bresp !== (axi_reset_since_sample ? RESP_OKAY : bresp_previous))
+        fail(HANDSHAKE, "s_axi_bresp changed while s_axi_bvalid is low");
+    end
+    if (irq_after_core_reset >= 0) irq_after_core_reset++;
+    if (irq_after_core_reset > 4 && irq !== 1'b0)
+      fail(IRQ, $sformatf("irq high %0d aclk cycles after a core reset with no START since", irq_after_core_reset));
+    rdata_previous = s_axi_rdata;
+    rresp_previous = s_axi_rresp;
+    bresp_previous = s_axi_bresp;
+    axi_reset_since_sample = 1'b0;
   end
 
   // irq comes from an aclk flop
@@ -1639,7 +1812,6 @@ module pce_top_tb;
       fail(RESET, $sformatf("second batch drained %0d cycles after aresetn, too soon to have waited",
                             drain_start_cycle[drains + 1] - release_cycle));
     finish_update(update, 1'b0, 2, 0);
-    reg_write(ADDR_IRQ_ENABLE, 32'h0);
     note("aresetn in mid-traffic done");
 
     // rst_n alone in mid-traffic: a drain and the estimate stream are both cut
@@ -1651,6 +1823,7 @@ module pce_top_tb;
     start_update(update);
     wait_not_busy(6 * BATCH_TONES * pce_pkg::SLOT_CYCLES);
     clk_cycles(100);
+    check_irq_settled(1'b1, "DONE enabled before the rst_n cut");
     update = new_update(make_config(1'b1, 2, random_order(), 2));
     kinds_random();
     stage_batch(update, 0, 1'b0);
@@ -1725,6 +1898,55 @@ module pce_top_tb;
     // a clean update afterwards
     coef_ready_percent = 70;
     run_clean_update(make_config(1'b0, 1, random_order(), 1));
+  endtask
+
+  // coldstart: resets at their minimum length from the random state that the run starts in
+
+  task automatic test_coldstart();
+
+    logic [31:0] count_value;
+    note($sformatf("seed %0d, clk %0.3f ns, aclk %0.3f ns from %0.3f ns", seed, period_ns, aclk_period_ns,
+                   aclk_phase_ns));
+    strobe_mode = STROBE_NONE;
+    count_value = 32'(rng_range(1, 254));
+
+    // release both resets together, or rst_n 80 ns after aresetn
+    #(80.0);
+    if (seed % 2 == 0) begin
+      aresetn = 1'b1;
+      axi_reset_rise = $realtime;
+      #(80.0);
+    end
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    core_reset_rise = $realtime;
+    axi_reset_rise = $realtime;
+    @(posedge aclk);
+    access_after_release(count_value);
+    check_registers("after the power-on reset", 1'b1);
+    expect_idle_core("after the power-on reset");
+
+    // each reset alone and both together, with an access in the first cycle after each release
+    core_reset(80.0);
+    shadow_reset();
+    @(posedge aclk);
+    access_after_release(count_value ^ 32'h55);
+    check_registers("after rst_n alone", 1'b1);
+    axi_reset(80.0);
+    @(posedge aclk);
+    access_after_release(count_value ^ 32'hAA);
+    check_registers("after aresetn alone", 1'b0);
+    both_resets(80.0);
+    shadow_reset();
+    @(posedge aclk);
+    access_after_release(count_value ^ 32'hFF);
+    check_registers("after both resets", 1'b1);
+    note("resets from the random start done");
+
+    // one update on the state that the resets left
+    strobe_mode = STROBE_EVERY;
+    coef_ready_percent = 80;
+    run_clean_update(make_config(1'(seed), int'(seed % 8), random_order(), 1));
   endtask
 
   // irq against STATUS and IRQ_ENABLE
@@ -1837,6 +2059,7 @@ module pce_top_tb;
       "numeric": limit = 8;
       "resets": limit = 14;
       "irq": limit = 8;
+      "coldstart": limit = 4;
       default: limit = 1;
     endcase
 
@@ -1942,6 +2165,15 @@ module pce_top_tb;
     if (test_name == "irq") begin
       known_run = 1'b1;
       test_irq();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "coldstart") begin
+      known_run = 1'b1;
+      test_coldstart();
       end_of_run();
     end
   end
