@@ -218,25 +218,29 @@ flow-ci:
 	python3 scripts/check_flow.py $(CI_BUILD)/ci signoff/pending pce_tile pce_top
 
 # Every level from synthesis to GDS in an empty build folder, then the
-# sign-off command on both levels side by side, and the project's own checks.
-# Each verdict is printed, and the target fails at the end if any failed.
+# sign-off command on each level, and the project's own checks. The tile goes
+# first, because the top's LVS takes the tile's own sign-off in its folder as
+# the proof that the tile is clean. Each verdict is printed, and the target
+# fails at the end if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-floorplan scan-flush flat-timing register-file-report ir-em xreset handoff timing-residual
-.PHONY: signoff
-signoff:
+.PHONY: signoff signoff-build signoff-checks
+signoff: signoff-build
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-build:
 	rm -rf $(BUILD_DIR)/pce_tile $(BUILD_DIR)/pce_top
 	for stage in synth floorplan place cts grt route finish; do $(MAKE) --no-print-directory $$stage-tile || exit 1; done
 	$(MAKE) --no-print-directory views-tile
 	for stage in synth floorplan place cts grt route eco; do $(MAKE) --no-print-directory $$stage-top || exit 1; done
+
+signoff-checks:
 	@mkdir -p $(SIGNOFF_OUT); failed=""; \
 	for level in pce_tile pce_top; do \
 	  signoff run signoff/$$level.toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
-	    > $(SIGNOFF_OUT)/$$level.log 2>&1 & eval "run_$$level=$$!"; \
-	done; \
-	for level in pce_tile pce_top; do \
-	  eval "wait \$$run_$$level" || failed="$$failed $$level"; \
+	    > $(SIGNOFF_OUT)/$$level.log 2>&1 || failed="$$failed $$level"; \
 	  echo "signoff: $$level"; grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^figures|^SIGNOFF" $(SIGNOFF_OUT)/$$level.log; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \

@@ -404,6 +404,56 @@ mode, and the tile views come from the routed tile.
      - 554
      - 0
      - 449,930 um2 of cells (88% with macros)
+   * - 11
+     - pce_top
+     - 37f18b0
+     - sign-off mutants, bench as landed: control 12 of 20, all 27 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 11
+     - pce_top
+     - uncommitted
+     - sign-off mutants, outputs checked in every cycle (attempt 1): control 12 of 20, all 27 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 11
+     - pce_top
+     - uncommitted
+     - sign-off mutants, cold-start runs from random state (attempt 2): control 12 of 20, all 27 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 11
+     - pce_top
+     - uncommitted
+     - sign-off mutants, drain latency bound (attempt 3): control 12 of 20, all 27 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 11
+     - pce_top
+     - 20fd869
+     - sign-off bench, twelve runs after the trigger fix: 31.0 to 32.2 s
+     -
+     -
+     -
+     -
+     -
+     -
    * - 12
      - pce_top
      - uncommitted
