@@ -154,10 +154,12 @@ itself, made once it departed from the plan (17-bit multiplier operands,
 ``X`` formed from ``U``, the dataflow tile, bit-masked output writes and the
 ``est_first`` and ``coef_first`` markers).
 
-Every bench run named in the table passed in sign-off's bench check at
-commit ``86ff77d`` (ten runs, 77 s, ``bench_tone_cycles`` 388). The
-utilization, pin-side and channel checks passed on the placed layouts of
-both levels. The crossings check and hold on the SRAM inputs at the fast
-corner in sign-off have not been run yet, so DR-2 and DR-9 rest on the
-bench and on the flow's own timing (top hold +0.08 ns after detailed
-routing).
+Every bench run named in the table passed in sign-off's bench check of the
+release run (``runs/14``). The crossings check and hold at the SRAM inputs
+at the fast corner pass in sign-off there too, so DR-2 and DR-9 rest on
+sign-off as well as on the bench. The symbol bus keeps 60 bits in the north
+band (DR-9), and the band stays the top's most crowded place in global
+routing (``runs/13``). The schedule model now follows the built tile, and
+``make schedule-check`` shows it giving the chain test's verdicts at 375 and
+380 cycles (S-1, S-2); the first failing slot is 376, 13 cycles under the
+built 389.
