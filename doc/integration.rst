@@ -63,7 +63,9 @@ The hand-off check reads each LEF and Liberty model back, reads each SDC
 back on the final netlist, counts the macros in the top's GDS, and compares
 each level's port timing from its own Liberty model with flat timing of both
 levels at every corner, within 0.025 ns either way.
-The largest difference found by the hand-off check is given in the release run's record in runs/.
+In the release run (run 14) the largest difference is -0.0075 ns, the
+top's ``scan_in[16]`` setup at the slow corner, where the model is
+pessimistic.
 
 The reset inputs are the exception. Their bound is a path delay that ignores
 clock latency, which a Liberty arc cannot carry, so the model times them as
@@ -322,36 +324,36 @@ marked as an estimate.
      - value
      - source
    * - power at the workload's activity, typical corner
-     - 26.5 mW a tile, 38.7 mW of top cells and SRAMs, 144.5 mW in all
-     - ``make ir-em`` on the flow build at commit ``37f18b0`` with the flow
-       changes of this landing; estimate
+     - 26.5 mW a tile, 38.5 mW of top cells and SRAMs, 144.4 mW in all
+     - ``make ir-em`` in the release run (run 14); estimate
    * - power at 0.2 transitions a cycle, typical corner
      - 91.8 mW a tile, 121.1 mW of top cells and SRAMs, 488.4 mW in all
-     - ``make ir-em IR_EM_ACTIVITY=0.2``, same build; estimate
+     - ``make ir-em IR_EM_ACTIVITY=0.2`` on an earlier build of the same flow; estimate
    * - power, sign-off
-     - 174.31 mW (pce_top), 32.05 mW (pce_tile)
-     - sign-off ``power`` of runs 10 and 08, the testbench's workload on the
+     - 177.73 mW (pce_top), 32.85 mW (pce_tile)
+     - sign-off ``power`` of the release run (run 14), the testbench's workload on the
        final netlist; the top's figure is an estimate, because it charges
        each tile with the tile's own run
    * - static IR drop at the workload's activity
-     - tile 0.147% (VDD), 0.167% (VSS); top 0.758% (VDD), 1.264% (VSS, over
+     - tile 0.147% (VDD), 0.167% (VSS); top 0.765% (VDD), 1.445% (VSS, over
        its 1.0% share); at a tile cell 0.161% (VDD), 0.176% (VSS)
-     - ``make ir-em``, same build; estimate
+     - ``make ir-em`` in the release run (run 14); estimate
    * - static IR drop at 0.2 transitions a cycle
      - tile 0.258%, 0.246%; top 0.735%, 0.646%; at a tile cell 0.304%,
        0.275%
-     - ``make ir-em IR_EM_ACTIVITY=0.2``, same build; estimate
+     - ``make ir-em IR_EM_ACTIVITY=0.2`` on an earlier build of the same flow; estimate
    * - electromigration, worst ratio to the technology LEF's DC limit
      - 0.48 at the workload, 0.43 at 0.2 (top VSS Metal1 rail); tile 0.12
        and 0.20
-     - ``make ir-em``, same build; estimate at the top
+     - ``make ir-em`` in the release run (run 14); estimate at the top
    * - port timing, model against flat
-     - within 0.025 ns at every corner, reset inputs excepted
-     - ``make handoff``
+     - within 0.025 ns at every corner, reset inputs excepted; largest
+       -0.0075 ns (``pce_top`` slow, ``scan_in[16]`` setup)
+     - ``make handoff`` in the release run (run 14)
    * - register file, worst read setup and write hold
-     - +0.769 ns (``rot1_read``, slow), +0.233 ns (``rot0_write``, fast), in
+     - +0.702 ns (``rot1_read``, slow), +0.236 ns (``rot0_write``, fast), in
        the tile and in each copy
-     - register-file reports of ``make handoff``
+     - register-file reports of ``make handoff`` in the release run (run 14)
 
 The IR drop at a tile cell is the top's drop at that tile's supply pins
 added to the tile's own drop. The activity is that of the testbench's

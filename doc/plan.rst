@@ -561,8 +561,7 @@ balances, so the top's skew report includes the tiles' own delay.
      - 1.02 to 1.04
      - 0.027
 
-These are the tree builder's figures on the flow build at commit
-``37f18b0``. Flat timing across both levels shows what the tile views hide
+These are the tree builder's figures on a build made shortly before the release, whose clock tree settings the release keeps. Flat timing across both levels shows what the tile views hide
 (see the README's table).
 
 Floorplan
@@ -803,8 +802,8 @@ workload was read.
 
 In the workload the data nets switch 0.064 times a cycle on average in the
 tile and 0.074 at the top, but the symbol bus, which carries random data,
-switches 0.50 times a cycle. Both runs below are on the flow build at
-commit ``37f18b0`` with the flow changes of this landing.
+switches 0.50 times a cycle. The workload figures below come from the
+release run (run 14), those at 0.2 from an earlier build of the same flow.
 
 .. list-table::
    :header-rows: 1
@@ -818,11 +817,11 @@ commit ``37f18b0`` with the flow changes of this landing.
      - 91.8 mW
      -
    * - power of the top's cells and SRAMs
-     - 38.7 mW
+     - 38.5 mW
      - 121.1 mW
      -
    * - power in all
-     - 144.5 mW
+     - 144.4 mW
      - 488.4 mW
      -
    * - tile drop, VDD and VSS
@@ -830,7 +829,7 @@ commit ``37f18b0`` with the flow changes of this landing.
      - 0.258%, 0.246%
      - 2.0%
    * - top drop anywhere, VDD and VSS
-     - 0.758%, **1.264%**
+     - 0.765%, **1.445%**
      - 0.735%, 0.646%
      - 1.0%
    * - sum at a tile cell, VDD and VSS
@@ -842,10 +841,11 @@ commit ``37f18b0`` with the flow changes of this landing.
      - 0.20, 0.43
      - 1
 
-Sign-off's power check gave 32.05 mW for the tile (run 08) and 174.31 mW for
-the top with its tiles (run 10), on earlier builds.
+The workload column comes from the release run (run 14), the 0.2 column from
+an earlier build of the same flow. Sign-off's power check gave 32.85 mW for
+the tile and 177.73 mW for the top with its tiles in the release run.
 
-At the workload's activity the top misses its share on VSS: 15.17 mV, in 27
+At the workload's activity the top misses its share on VSS: 17.34 mV, in
 cells at the east end of the feeder strip's middle gap, where pass-through
 stage one and its ``sg13g2_buf_4`` drivers sit within twelve rows of the
 core's north edge. The top ties its Metal1 rails straight to the TopMetal1
@@ -884,8 +884,7 @@ chain crosses a clock domain.
      - ``clk``
      - 1,383 each
 
-These are the lengths that the stitching reported on the flow build at
-commit ``37f18b0``. The tile chains are not joined to the top's. Each tile's
+These are the lengths that the stitching reported in the release run (run 14). The tile chains are not joined to the top's. Each tile's
 four chains have ports of their own at the top, so the top has 20 chains,
 none over the specification's 2,000 flops. Shift runs at 25 MHz.
 

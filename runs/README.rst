@@ -534,3 +534,43 @@ mode, and the tile views come from the routed tile.
      - 2,152
      -
      -
+   * - 14
+     - pce_tile
+     - 20fd869
+     - release run, make signoff from a clean clone: SIGNOFF PASS (28), recorded
+     - +0.567
+     - 0
+     - +0.042
+     - 3
+     - 0
+     - 915,089 um2 of cells (83.4%)
+   * - 14
+     - pce_top
+     - 20fd869
+     - release run: lvs ERROR (tile's sign-off not yet in place), mutants OPEN; stopped in the DRC extra rules
+     - +0.204
+     - 0
+     - +0.054
+     - 539
+     - 0
+     - 448,081 um2 of cells (88.3% with macros)
+   * - 14
+     - pce_tile
+     - 32d87ea
+     - --release: SIGNOFF PASS (29)
+     - +0.567
+     - 0
+     - +0.042
+     - 3
+     - 0
+     -
+   * - 14
+     - pce_top
+     - 32d87ea
+     - --release: SIGNOFF FAIL, 30 passed, only the control mutants failed
+     - +0.204
+     - 0
+     - +0.054
+     - 539
+     - 0
+     -

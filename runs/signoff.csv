@@ -1,29 +1,29 @@
 name,figure,value
 pce_tile,bench_tone_cycles,388
-pce_tile,cell_area_um2,902160
+pce_tile,cell_area_um2,915089
 pce_tile,core_area_um2,1.09782e+06
 pce_tile,die_area_um2,1.13058e+06
 pce_tile,excepted_endpoints,0
 pce_tile,exceptions,3
-pce_tile,hold_slack_ns,0.05087
+pce_tile,hold_slack_ns,0.041701
 pce_tile,period_ns,6.666
-pce_tile,power_mw,32.0462
-pce_tile,setup_slack_ns,0.03525
+pce_tile,power_mw,32.8499
+pce_tile,setup_slack_ns,0.566831
 pce_tile,synth_cells,44400
 pce_tile,timed_endpoints,39277
-pce_tile,wire_length_um,2.20961e+06
+pce_tile,wire_length_um,2.30381e+06
 pce_top,bench_tone_cycles,388
-pce_top,cell_area_um2,449931
+pce_top,cell_area_um2,448081
 pce_top,core_area_um2,6.89196e+06
 pce_top,die_area_um2,6.99799e+06
 pce_top,die_aspect,2
 pce_top,excepted_endpoints,1316
 pce_top,exceptions,19
-pce_top,hold_slack_ns,0.111081
+pce_top,hold_slack_ns,0.053539
 pce_top,max_delays_ns,6.666
 pce_top,period_ns,6.666
-pce_top,power_mw,174.31
-pce_top,setup_slack_ns,0.188179
-pce_top,synth_cells,9263
+pce_top,power_mw,177.73
+pce_top,setup_slack_ns,0.204183
+pce_top,synth_cells,9249
 pce_top,timed_endpoints,26550
-pce_top,wire_length_um,3.66826e+06
+pce_top,wire_length_um,3.67644e+06
