@@ -60,8 +60,8 @@ export IO_PLACER_V = Metal4
 # power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 
-# symbol bus pins on the lanes that the grid leaves free
-export POST_PDN_TCL = $(FLOW_SCRIPTS)/symbol_bus.tcl
+# grid trim, and symbol bus pins on the lanes that the grid leaves free
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/post_pdn_top.tcl
 export SYMBOL_BAND_BITS = 60
 export STAGE_SPARE_ROWS = 6
 
