@@ -537,11 +537,17 @@ the middle of the north edge. At the top, ``clk`` reaches the four tile
 clock pins, the SRAMs and the top's own registers, and ``aclk`` only its 95
 flops.
 
-Each SRAM's clock pin is taken off the clock net before the tree is built
-and then joined to the leaf net of its own read data registers, so that the
-macro and the registers that capture its read see one edge. That leaf is
-driven by a ``sg13g2_buf_16``, because the macro's clock pin slowed a small
-leaf buffer by about 0.4 ns and made the read late. The tile's timing views
+Each SRAM's clock pin is taken off the clock net before the tree is built.
+Afterwards the leaf net of the SRAM's own read data registers is found, and
+the SRAM is clocked from the tree net six levels above that leaf, through a
+``sg13g2_buf_8`` placed beside its clock pin. The SRAM then sees the edge
+about 0.25 ns before its registers at the fast corner and 0.65 ns before at
+the slow one. Its write, address and mask inputs had over 2.8 ns of setup to
+spare, and its hold time is 0.29 ns at the fast corner, so the early edge
+spares most of the delay cells that hold repair put on those inputs (1,915
+of 3,012 hold cells sat there when the SRAM was on the leaf, 257 of 1,680
+after). The read paths gain the same time: the worst SRAM read path went
+from +0.22 to +0.99 ns of setup. The tile's timing views
 carry its insertion delay, which the top's tree builder counts when it
 balances, so the top's skew report includes the tiles' own delay.
 
@@ -773,11 +779,28 @@ Power grid
      - 2.2
      - 75.6
      - core grid; the top's supply pins
+   * - top
+     - TopMetal1
+     - 2.2
+     - one strap of a net at each far row end
+     - row-end straps, tied only to the rows of their span
 
 The top's TopMetal1 straps cross every tile's Metal5 straps and are tied to
 them with vias. The SRAMs take their supply through the Metal5 straps, two
 a supply zone, so that the rest of Metal5 over the feeder strip is free for
 the symbol bus.
+
+The macros cut the rows into spans, and a span may end far from the nearest
+regular strap of a net. Its rails then carry the current of every cell on
+them from one side only. Where a span's end lies more than 20 um from a
+strap of either net, a strap of that net is added 4 um inside the end, and
+a span with no strap of a net gets one in its middle. The top has 17 such
+VSS and 15 VDD straps, in the feeder strip's gaps, the tile channels, the
+output RAM columns and at the core's east and west ends. Each runs the full
+height, but its via stacks are removed after the grid is built in every row
+that did not ask for it, so that the north band and the writer channel keep
+their routing tracks. Untrimmed, the straps raised the global router's
+overflow from 539 to 818 tracks. Trimmed, it was 630.
 
 IR drop
 ~~~~~~~
@@ -845,14 +868,15 @@ The workload column comes from the release run (run 14), the 0.2 column from
 an earlier build of the same flow. Sign-off's power check gave 32.85 mW for
 the tile and 177.73 mW for the top with its tiles in the release run.
 
-At the workload's activity the top misses its share on VSS: 17.34 mV, in
-cells at the east end of the feeder strip's middle gap, where pass-through
-stage one and its ``sg13g2_buf_4`` drivers sit within twelve rows of the
-core's north edge. The top ties its Metal1 rails straight to the TopMetal1
-straps, 75.6 um apart for each net, so that current runs along the rails.
-The 0.2 figure hid this, because it gave the bus less than half of its
-switching. The miss is open. The drop at any tile cell stays far inside the
-3% a rail.
+At the workload's activity the top first missed its share on VSS, 17.34 mV
+(1.445%) in the release run, in cells at the east end of the feeder strip's
+middle gap. Pass-through stage one and its ``sg13g2_buf_4`` drivers sit
+there within twelve rows of the core's north edge, and their rails reached
+the nearest VSS strap 64 um to the west, on one side only. The row-end
+straps above bring that drop to 6.54 mV (0.545%). The worst drops of both
+rails now lie in clock buffers of the north band at the mouths of the gaps.
+The 0.2 figure had hidden the miss, because it gave the bus less than half
+of its switching. The drop at any tile cell stays far inside the 3% a rail.
 
 Scan chains
 -----------

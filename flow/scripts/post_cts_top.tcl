@@ -10,9 +10,8 @@ proc clock_net {inst} {
     return "NULL"
 }
 
-# Hang each SRAM's clock pin on the leaf net of its read data registers
-# (the group that regions_top.tcl made), the one with the fewest loads, so
-# that the macro and its capture registers see the same clock edge.
+# Find the leaf net of each SRAM's read data registers (the group that
+# regions_top.tcl made), the one with the fewest loads.
 foreach entry $::sram_clock_pins {
     lassign $entry name source_net
     set inst [$block findInst $name]
@@ -31,18 +30,38 @@ foreach entry $::sram_clock_pins {
     if {$leaf eq "NULL"} {
         utl::error FLW 930 "$name: no read data register on a clock net."
     }
-    [$inst findITerm A_CLK] connect $leaf
-
-    # Drive that leaf with the tree's strongest buffer, because the macro's
-    # clock pin would slow a small one by 0.4 ns and make the read late.
-    foreach iterm [$leaf getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            $driver swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+    # Take the SRAM's clock a few levels above that leaf, through a buffer
+    # of its own beside the clock pin, so that the macro is clocked before
+    # the registers that feed it. Its 0.29 ns hold time at the fast corner
+    # then needs fewer delay cells on the write and address paths.
+    set source $leaf
+    for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+        set driver [$source getFirstOutput]
+        if {$driver eq "NULL"} break
+        set input "NULL"
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
         }
+        if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} break
+        set source $input
     }
-    puts "SRAM clocks: $name on [$leaf getName], which had [expr {$fewest - 1}] loads"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] ${name}_clock]
+    set clock_net [odb::dbNet_create $block ${name}_clock]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $clock_net
+    [$inst findITerm A_CLK] connect $clock_net
+    set pin_box [[$inst findITerm A_CLK] getBBox]
+    set macro_box [$inst getBBox]
+    set rows [expr {4 * [[$buffer getMaster] getHeight]}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+        set y [expr {[$macro_box yMin] - $rows}]
+    } else {
+        set y [expr {[$macro_box yMax] + $rows}]
+    }
+    $buffer setLocation [$pin_box xMin] $y
+    $buffer setPlacementStatus PLACED
+    puts "SRAM clocks: $name on [$source getName], $level levels above [$leaf getName]"
 }
 
 source $::env(FLOW_SCRIPTS)/post_cts.tcl
