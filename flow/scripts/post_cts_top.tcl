@@ -45,7 +45,7 @@ foreach entry $::sram_clock_pins {
         if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} break
         set source $input
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] ${name}_clock]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] ${name}_clock_buffer]
     set clock_net [odb::dbNet_create $block ${name}_clock]
     $clock_net setSigType CLOCK
     [$buffer findITerm A] connect $source
