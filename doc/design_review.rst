@@ -77,7 +77,8 @@ covers it. A row stays open until its test has been run on the design.
        SRAM input hold reaches 1.2 ns.
      - medium
      - About 60 bits of the symbol bus stay in the north band; SRAM input
-       hold is budgeted at 1.2 ns.
+       hold is budgeted at 1.2 ns, and each SRAM is clocked ahead of its
+       registers, so that few delay cells are needed there.
      - top global-route congestion map; hold at the fast corner
    * - R2-1
      - A 1+1j LSB pivot gives a truncated root of 1, and row 0 of ``Q^H`` has
