@@ -156,9 +156,11 @@ itself, made once it departed from the plan (17-bit multiplier operands,
 ``est_first`` and ``coef_first`` markers).
 
 Every bench run named in the table passed in sign-off's bench check of the
-release run (``runs/14``). The crossings check and hold at the SRAM inputs
+closure run (``runs/17``). The crossings check and hold at the SRAM inputs
 at the fast corner pass in sign-off there too, so DR-2 and DR-9 rest on
-sign-off as well as on the bench. The symbol bus keeps 60 bits in the north
+sign-off as well as on the bench. Since run 16 each SRAM is clocked about
+0.25 ns ahead of its registers at the fast corner, and 257 of the top's
+1,680 hold cells sit on SRAM inputs. The symbol bus keeps 60 bits in the north
 band (DR-9), and the band stays the top's most crowded place in global
 routing (``runs/13``). The schedule model now follows the built tile, and
 ``make schedule-check`` shows it giving the chain test's verdicts at 375 and

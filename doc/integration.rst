@@ -63,8 +63,8 @@ The hand-off check reads each LEF and Liberty model back, reads each SDC
 back on the final netlist, counts the macros in the top's GDS, and compares
 each level's port timing from its own Liberty model with flat timing of both
 levels at every corner, within 0.025 ns either way.
-In the release run (run 14) the largest difference is -0.0075 ns, the
-top's ``scan_in[16]`` setup at the slow corner, where the model is
+In the closure run (run 17) the largest difference is -0.0083 ns, the
+top's ``sym_out[132]`` setup at the slow corner, where the model is
 pessimistic.
 
 The reset inputs are the exception. Their bound is a path delay that ignores
@@ -324,36 +324,37 @@ marked as an estimate.
      - value
      - source
    * - power at the workload's activity, typical corner
-     - 26.5 mW a tile, 38.5 mW of top cells and SRAMs, 144.4 mW in all
-     - ``make ir-em`` in the release run (run 14); estimate
+     - 26.5 mW a tile, 37.7 mW of top cells and SRAMs, 143.5 mW in all
+     - ``make ir-em`` in the closure run (run 17); estimate
    * - power at 0.2 transitions a cycle, typical corner
      - 91.8 mW a tile, 121.1 mW of top cells and SRAMs, 488.4 mW in all
      - ``make ir-em IR_EM_ACTIVITY=0.2`` on an earlier build of the same flow; estimate
    * - power, sign-off
-     - 177.73 mW (pce_top), 32.85 mW (pce_tile)
-     - sign-off ``power`` of the release run (run 14), the testbench's workload on the
+     - 176.92 mW (pce_top), 32.85 mW (pce_tile)
+     - sign-off ``power`` of the closure run (run 17), the testbench's workload on the
        final netlist; the top's figure is an estimate, because it charges
        each tile with the tile's own run
    * - static IR drop at the workload's activity
-     - tile 0.147% (VDD), 0.167% (VSS); top 0.765% (VDD), 1.445% (VSS, over
-       its 1.0% share); at a tile cell 0.161% (VDD), 0.176% (VSS)
-     - ``make ir-em`` in the release run (run 14); estimate
+     - tile 0.147% (VDD), 0.167% (VSS); top 0.459% (VDD), 0.403% (VSS);
+       at a tile cell 0.154% (VDD), 0.176% (VSS)
+     - ``make ir-em`` in the closure run (run 17); estimate
    * - static IR drop at 0.2 transitions a cycle
      - tile 0.258%, 0.246%; top 0.735%, 0.646%; at a tile cell 0.304%,
        0.275%
-     - ``make ir-em IR_EM_ACTIVITY=0.2`` on an earlier build of the same flow; estimate
+     - ``make ir-em IR_EM_ACTIVITY=0.2`` on an earlier build of the same flow,
+       before the top's row-end straps; estimate
    * - electromigration, worst ratio to the technology LEF's DC limit
-     - 0.48 at the workload, 0.43 at 0.2 (top VSS Metal1 rail); tile 0.12
-       and 0.20
-     - ``make ir-em`` in the release run (run 14); estimate at the top
+     - 0.37 at the workload (top VSS Metal1 rail), 0.43 at 0.2 on the
+       earlier build; tile 0.12 and 0.20
+     - ``make ir-em`` in the closure run (run 17); estimate at the top
    * - port timing, model against flat
      - within 0.025 ns at every corner, reset inputs excepted; largest
-       -0.0075 ns (``pce_top`` slow, ``scan_in[16]`` setup)
-     - ``make handoff`` in the release run (run 14)
+       -0.0083 ns (``pce_top`` slow, ``sym_out[132]`` setup)
+     - ``make handoff`` in the closure run (run 17)
    * - register file, worst read setup and write hold
      - +0.702 ns (``rot1_read``, slow), +0.236 ns (``rot0_write``, fast), in
        the tile and in each copy
-     - register-file reports of ``make handoff`` in the release run (run 14)
+     - register-file reports of ``make handoff`` in the closure run (run 17)
 
 The IR drop at a tile cell is the top's drop at that tile's supply pins
 added to the tile's own drop. The activity is that of the testbench's
@@ -361,7 +362,8 @@ sustained workload run on the final netlists, the source that sign-off's
 power check also uses. At the top, each tile is a block that draws the power
 of the tile's own run through the pins of its abstract, and each SRAM draws
 the power of its typical view through its pins, so the top's figures are
-estimates. The SRAMs' internal grids are not modelled. The top's VSS miss
-lies in the rows of pass-through stage one at the north edge of the core,
-where the symbol bus switches 0.50 times a cycle. If your symbol data
-switch less, the drop there falls with them.
+estimates. The SRAMs' internal grids are not modelled. The symbol bus
+switches 0.50 times a cycle in the workload, and its stage drivers at the
+north edge of the core were the top's worst VSS load until the grid fed the
+far ends of their rows (run 15). If your symbol data switch less, the drop
+there falls with them.

@@ -561,13 +561,13 @@ balances, so the top's skew report includes the tiles' own delay.
      - 1.55 to 1.67
      - 0.121
    * - top ``clk``, tile insertion delay included
-     - 0.55 to 2.22
-     - 1.675
+     - 0.77 to 2.55
+     - 1.778
    * - top ``aclk``
-     - 1.02 to 1.04
-     - 0.027
+     - 1.07 to 1.10
+     - 0.028
 
-These are the tree builder's figures on a build made shortly before the release, whose clock tree settings the release keeps. Flat timing across both levels shows what the tile views hide
+These are the tree builder's figures in the closure run (run 17), before the SRAM clocks are joined. Flat timing across both levels shows what the tile views hide
 (see the README's table).
 
 Floorplan
@@ -826,7 +826,8 @@ workload was read.
 In the workload the data nets switch 0.064 times a cycle on average in the
 tile and 0.074 at the top, but the symbol bus, which carries random data,
 switches 0.50 times a cycle. The workload figures below come from the
-release run (run 14), those at 0.2 from an earlier build of the same flow.
+closure run (run 17), those at 0.2 from an earlier build of the same flow,
+before the row-end straps.
 
 .. list-table::
    :header-rows: 1
@@ -840,11 +841,11 @@ release run (run 14), those at 0.2 from an earlier build of the same flow.
      - 91.8 mW
      -
    * - power of the top's cells and SRAMs
-     - 38.5 mW
+     - 37.7 mW
      - 121.1 mW
      -
    * - power in all
-     - 144.4 mW
+     - 143.5 mW
      - 488.4 mW
      -
    * - tile drop, VDD and VSS
@@ -852,29 +853,30 @@ release run (run 14), those at 0.2 from an earlier build of the same flow.
      - 0.258%, 0.246%
      - 2.0%
    * - top drop anywhere, VDD and VSS
-     - 0.765%, **1.445%**
+     - 0.459%, 0.403%
      - 0.735%, 0.646%
      - 1.0%
    * - sum at a tile cell, VDD and VSS
-     - 0.161%, 0.176%
+     - 0.154%, 0.176%
      - 0.304%, 0.275%
      - 3%
    * - worst electromigration ratio, tile and top
-     - 0.12, 0.48
+     - 0.12, 0.37
      - 0.20, 0.43
      - 1
 
-The workload column comes from the release run (run 14), the 0.2 column from
-an earlier build of the same flow. Sign-off's power check gave 32.85 mW for
-the tile and 177.73 mW for the top with its tiles in the release run.
+Sign-off's power check gave 32.85 mW for the tile and 176.92 mW for the top
+with its tiles in the closure run.
 
 At the workload's activity the top first missed its share on VSS, 17.34 mV
-(1.445%) in the release run, in cells at the east end of the feeder strip's
+(1.445%) in the release run (run 14), in cells at the east end of the feeder strip's
 middle gap. Pass-through stage one and its ``sg13g2_buf_4`` drivers sit
 there within twelve rows of the core's north edge, and their rails reached
 the nearest VSS strap 64 um to the west, on one side only. The row-end
-straps above bring that drop to 6.54 mV (0.545%). The worst drops of both
-rails now lie in clock buffers of the north band at the mouths of the gaps.
+straps above brought that drop to 6.54 mV (0.545%) in run 15, and the
+closure run, whose SRAM clocks also moved, reads 4.83 mV (0.403%). The
+worst drops of both rails now lie in the north band below the east gap,
+in an output port buffer (VSS) and in clock leaf buffers (VDD).
 The 0.2 figure had hidden the miss, because it gave the bus less than half
 of its switching. The drop at any tile cell stays far inside the 3% a rail.
 
@@ -908,7 +910,7 @@ chain crosses a clock domain.
      - ``clk``
      - 1,383 each
 
-These are the lengths that the stitching reported in the release run (run 14). The tile chains are not joined to the top's. Each tile's
+These are the lengths that the stitching reported in the closure run (run 17). The tile chains are not joined to the top's. Each tile's
 four chains have ports of their own at the top, so the top has 20 chains,
 none over the specification's 2,000 flops. Shift runs at 25 MHz.
 

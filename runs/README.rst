@@ -574,3 +574,83 @@ mode, and the tile views come from the routed tile.
      - 539
      - 0
      -
+   * - 15
+     - pce_top
+     - 9ec4ecd
+     - TopMetal1 pitch 37.8 um (trial, taken back); sign-off slack
+     - +0.169
+     - 0
+     - +0.074
+     - 1,063
+     - 0
+     -
+   * - 15
+     - pce_top
+     - 9ec4ecd
+     - row-end straps with full-height via stacks (trial); sign-off slack
+     - +0.212
+     - 0
+     - +0.048
+     - 818
+     - 0
+     -
+   * - 15
+     - pce_top
+     - 9ec4ecd
+     - row-end straps trimmed to their spans (kept); sign-off slack
+     - +0.216
+     - 0
+     - +0.078
+     - 630
+     - 0
+     -
+   * - 16
+     - pce_top
+     - 175b932
+     - SRAM clock four levels above its registers' leaf (trial); sign-off slack
+     - −0.038
+     - −0.038
+     - +0.055
+     - 805
+     - 0
+     -
+   * - 16
+     - pce_top
+     - 175b932
+     - SRAM clock six levels above (kept); sign-off slack
+     - +0.543
+     - 0
+     - +0.078
+     - 640
+     - 0
+     -
+   * - 17
+     - pce_top
+     - 08cbd4d
+     - writer channel 60 um (trial, taken back); global route
+     -
+     -
+     -
+     - 1,397
+     - not run
+     -
+   * - 17
+     - pce_tile
+     - d56cdc3
+     - closure run: SIGNOFF PASS (28)
+     - +0.567
+     - 0
+     - +0.042
+     - 3
+     - 0
+     - 915,089 um2 of cells (83.4%)
+   * - 17
+     - pce_top
+     - d56cdc3
+     - closure run: SIGNOFF OPEN, 29 passed, only the control mutants open
+     - +0.543
+     - 0
+     - +0.078
+     - 640
+     - 0
+     - 433,727 um2 of cells (88.1% with macros)

@@ -13,17 +13,17 @@ pce_tile,synth_cells,44400
 pce_tile,timed_endpoints,39277
 pce_tile,wire_length_um,2.30381e+06
 pce_top,bench_tone_cycles,388
-pce_top,cell_area_um2,448081
+pce_top,cell_area_um2,433727
 pce_top,core_area_um2,6.89196e+06
 pce_top,die_area_um2,6.99799e+06
 pce_top,die_aspect,2
 pce_top,excepted_endpoints,1316
 pce_top,exceptions,19
-pce_top,hold_slack_ns,0.053539
+pce_top,hold_slack_ns,0.078497
 pce_top,max_delays_ns,6.666
 pce_top,period_ns,6.666
-pce_top,power_mw,177.73
-pce_top,setup_slack_ns,0.204183
+pce_top,power_mw,176.918
+pce_top,setup_slack_ns,0.54318
 pce_top,synth_cells,9249
 pce_top,timed_endpoints,26550
-pce_top,wire_length_um,3.67644e+06
+pce_top,wire_length_um,3.65241e+06
