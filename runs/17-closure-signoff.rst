@@ -111,9 +111,10 @@ Every check of ``make signoff`` passed (``signoff: every check passed``):
      - every view read back; largest model-against-flat difference
        -0.0083 ns (``pce_top`` slow, ``sym_out[132]`` setup)
    * - flow against sign-off
-     - parasitics equal at every endpoint of both levels; tile slacks
-       within 4.4 ps; top setup +0.292 ns in the flow's timer against
-       +0.543 ns in sign-off's (see below)
+     - parasitics equal at every endpoint of both levels; in the run, the
+       top's setup read +0.292 ns in the flow's timer against +0.543 ns in
+       sign-off's; within 1.7 ps at both levels once the check read its
+       constraints after the wires (see below)
 
 Port budget reference
 ---------------------
@@ -124,19 +125,30 @@ that the SDC's helper picks as the one nearest the mean clock arrival at
 the registers, and flat timing, which sees every tile register as well,
 picks one that the clock reaches at 0.960 ns at the fast corner, against
 1.169 ns in the flat-timing script's run of the top alone with the tile
-views. Flat timing is
-what a chip that uses ``pce_top`` will see, so this margin is thin, though
-met.
+views. Flat timing is what a chip that uses ``pce_top`` will see, so this
+margin is thin, though met.
 
-The same helper picks a different reference register in the flow's timer
-than in sign-off's: at the slow corner the flow counts the top's input
-budgets from 3.033 ns, sign-off from 2.783 ns (``u_seq.batch_last[0]``).
-On the same parasitics the flow therefore reads the top's input paths
-0.25 ns worse in setup than sign-off (its worst, +0.292 ns, is
-``coef_ready`` to the writer's data clock gate, which sign-off reads at
-+0.543 ns) and better in hold. In the release run the worst endpoints were
-SRAM read paths, which do not depend on the reference, so the two timers
-then agreed within 4.4 ps. Sign-off's hold at the top passes with +0.078 ns.
+In the closure run the flow-against-sign-off check read the top's input
+paths 0.25 ns apart (flow +0.292 ns setup, sign-off +0.543 ns, on the same
+parasitics). The cause was the check itself: it read the constraints
+before the wires, so the helper chose its reference register on cell delays
+alone (``u_fbank1_ram1.read_data[34]``, 3.033 ns at the slow corner once
+the wires were read, against sign-off's ``u_seq.batch_last[0]`` at
+2.783 ns). ``scripts/timing_residual.tcl`` now reads the SPEF first. Run
+again on the closure run's layout, the flow's timer and sign-off agree
+within 1.7 ps at both levels:
+
+.. code-block:: text
+
+   timing_residual: pce_tile slow setup: worst slack flow +0.5665, sign-off parasitics +0.5665, sign-off report +0.5668 ns
+   timing_residual: pce_tile fast hold: worst slack flow +0.0418, sign-off parasitics +0.0418, sign-off report +0.0417 ns
+   timing_residual: pce_top slow setup: worst slack flow +0.5449, sign-off parasitics +0.5449, sign-off report +0.5432 ns
+   timing_residual: pce_top fast hold: worst slack flow +0.0786, sign-off parasitics +0.0786, sign-off report +0.0785 ns
+
+The flow's own constraints count the top's input budgets from
+``u_writer.queue_data[229]``, chosen after the tree, whose clock arrives
+at 2.46 to 2.72 ns at the slow corner, within 0.06 ns of the mean of
+2.648 ns, so the flow's repairs were not misled.
 
 Global-route overflow
 ---------------------

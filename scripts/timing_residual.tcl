@@ -8,10 +8,6 @@ source $::env(PROJECT_ROOT)/flow/scripts/corner_rc.tcl
 # read one corner's libraries and the final layout
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(ODB_FILE)
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # Scale the flow's nominal SPEF as the flow does. Sign-off's SPEF already
 # carries its corner's capacitance unit.
@@ -20,6 +16,13 @@ if {$::env(SPEF_SCALE) eq "flow"} {
 } else {
     read_spef $::env(SPEF_FILE)
 }
+
+# Read the constraints after the wires, because their port budgets pick the
+# register nearest the mean clock arrival when they are read.
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # list the worst endpoints with their slack
 set check [expr {$corner eq "fast" ? "min" : "max"}]
