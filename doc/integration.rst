@@ -65,7 +65,11 @@ each level's port timing from its own Liberty model with flat timing of both
 levels at every corner, within 0.025 ns either way.
 In the closure run (run 17) the largest difference is -0.0083 ns, the
 top's ``sym_out[132]`` setup at the slow corner, where the model is
-pessimistic.
+pessimistic. Flat timing counts the port budgets from the register nearest
+the mean clock arrival of both levels' registers, which the clock reaches
+0.21 ns earlier at the fast corner than the top's own reference. The input
+hold of ``coef_ready`` then keeps only +0.004 ns (run 17), so you should
+give that input no less than the 0.0 ns minimum budget.
 
 The reset inputs are the exception. Their bound is a path delay that ignores
 clock latency, which a Liberty arc cannot carry, so the model times them as
