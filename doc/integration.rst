@@ -308,8 +308,10 @@ they show no free track and no wire inside. They carry the antenna figures
 of their pins: the gate area of every input that reaches a gate (all but
 ``test_mode`` in the tile and the 13 unread AXI4-Lite input bits at the
 top), and the diffusion and partial metal areas. They carry no metal
-density. Metal density is not checked by the DRC run and is left to the
-chip's fill.
+density. The GDS of both levels carries no metal fill. Over the top's whole
+GDS, Metal1 is at 33.0%, Metal2 to Metal5 at 14.5 to 20.8% (minimum 35%),
+and TopMetal1 and TopMetal2 at 9.4% and 5.8% (minimum 25%) (run 17). You
+must fill the chip, and check density on the filled chip.
 
 The Liberty models carry no power, so a chip power or IR tool must take the
 block's current from the figures below. They have no removal arcs on the

@@ -40,10 +40,15 @@ Verdicts
 The top's DRC ran the kit's main rules. ``signoff/pce_top.toml`` now sets
 ``extra_rules = false``, as a release run of over 10,000 cells does, because
 the extra rules run on one core and had not ended after 140 minutes in the
-release run. The tile runs both. A separate run of the extra rules on this
-top (``signoff run`` of a copy of ``pce_top.toml`` with ``extra_rules =
-true``, ``--only drc``) was started after the closure run; its result is
-added here when it ends.
+release run. The tile runs both. A separate run of the extra rules on the
+closure run's top (``signoff run`` of a copy of ``pce_top.toml`` with
+``extra_rules = true``, ``--only drc``) passed with no marker in 82
+minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4903 s
+   SIGNOFF PARTIAL pce_top (not signed off): 1 passed; not run: ...
 
 Figures against the release
 ---------------------------
@@ -164,9 +169,48 @@ in all, and the global router's wire length grew by 0.9 m. The cause of that was
 and the change was taken back. Detailed routing of the kept layout ends
 with 0 violations.
 
+Metal density
+-------------
+
+Sign-off's DRC leaves density out unless the configuration asks for it.
+Runs of copies of ``pce_tile.toml`` and ``pce_top.toml`` with ``density =
+true`` (``--only drc``) on the closure run's layouts fail the kit's minimum
+density rules, as expected of blocks without fill (the top's figures are
+over its whole GDS, tiles and SRAMs included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - tile
+     - top
+     - limits
+   * - Activ, GatPoly
+     - 38.3%, 16.5%
+     - 35.2%, 16.9%
+     - 35 to 55%, at least 15%
+   * - Metal1
+     - 35.4%
+     - **33.0%**
+     - 35 to 60%
+   * - Metal2, Metal3
+     - **11.5%, 14.5%**
+     - **14.5%, 19.1%**
+     - 35 to 60%, and 25% in any 800 um window
+   * - Metal4, Metal5
+     - **18.6%, 16.9%**
+     - **20.8%, 17.1%**
+     - 35 to 60%, and 25% in any 800 um window
+   * - TopMetal1, TopMetal2
+     - **0%, 0%** (the tile draws none)
+     - **9.4%, 5.8%**
+     - 25 to 70%
+
+The blocks carry no metal fill, and fill is left to the chip. The failing
+items are the global minimums and, at the top, 34 to 36 of the 800 um
+windows on each of Metal2 to Metal5. No maximum is broken.
+
 What was not checked
 --------------------
 
-Metal density, which sign-off does not check and which is left to the
-chip's fill. The kit's extra DRC rules at the top (see above). The top's
-control mutants stay open after three attempts (run 11).
+The top's control mutants stay open after three attempts (run 11).
