@@ -14,6 +14,7 @@ include scripts/register_file.mk
 include tests/scan/scan.mk
 include scripts/ir_em.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 export PROJECT_ROOT BUILD_DIR NUM_CORES
 
@@ -140,7 +141,7 @@ check_level = LEVEL=$(1) DEF=$(2) CONFIG=flow/$(1)/config.mk LEFS="$(CHECK_LEFS_
 
 check-floorplan:
 	$(call check_level,pce_tile,$(call results,pce_tile)/3_place.def)
-	$(call check_level,pce_top,$(call results,pce_top)/3_place.def)
+	$(call check_level,pce_top,$(if $(filter base,$(TOP_VARIANT)),$(call results,pce_top)/3_place.def,$(TOP_RESULTS)/6_final.def))
 
 # pictures of the placed layouts
 OPENROAD ?= openroad
@@ -148,7 +149,10 @@ export EXTRACTOR = $(OPENROAD)
 layout_image = QT_QPA_PLATFORM=offscreen DEF=$(call results,$(1))/$(3).def LEFS="$(CHECK_LEFS_$(1))" \
 	IMAGE=doc/images/$(1)_$(4).png IMAGE_WIDTH=$(2) $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 images:
+	DEF=$(call results,pce_top)/3_place.def LEFS="$(CHECK_LEFS_pce_top)" IMAGE=doc/images/pce_top_floorplan.png \
+	  IMAGE_WIDTH=1600 $(KLAYOUT_PYTHON) scripts/floorplan_image.py
 	$(call layout_image,pce_tile,360,3_place,placed)
 	$(call layout_image,pce_top,1000,3_place,placed)
 	$(call layout_image,pce_tile,360,6_final,routed)
@@ -217,8 +221,9 @@ flow-ci:
 	-$(call ci_equivalence,pce_top)
 	python3 scripts/check_flow.py $(CI_BUILD)/ci signoff/pending pce_tile pce_top
 
-# Every level from synthesis to GDS in an empty build folder, then the
-# sign-off command on each level, and the project's own checks. The tile goes
+# Every level from synthesis to GDS in an empty build folder, then ECO 1 on
+# the released top, then the sign-off command on each level and on the ECO,
+# and the project's own checks on both top databases (handoff builds both). The tile goes
 # first, because the top's LVS takes the tile's own sign-off in its folder as
 # the proof that the tile is clean. Each verdict is printed, and the target
 # fails at the end if any failed.
@@ -235,16 +240,21 @@ signoff-build:
 	for stage in synth floorplan place cts grt route finish; do $(MAKE) --no-print-directory $$stage-tile || exit 1; done
 	$(MAKE) --no-print-directory views-tile
 	for stage in synth floorplan place cts grt route eco; do $(MAKE) --no-print-directory $$stage-top || exit 1; done
+	$(MAKE) --no-print-directory eco1
 
 signoff-checks:
 	@mkdir -p $(SIGNOFF_OUT); failed=""; \
-	for level in pce_tile pce_top; do \
+	for level in pce_tile pce_top pce_top_eco1; do \
 	  signoff run signoff/$$level.toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
 	    > $(SIGNOFF_OUT)/$$level.log 2>&1 || failed="$$failed $$level"; \
 	  echo "signoff: $$level"; grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^figures|^SIGNOFF" $(SIGNOFF_OUT)/$$level.log; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SIGNOFF_RUN_TILE=$(SIGNOFF_OUT)/pce_tile SIGNOFF_RUN_TOP=$(SIGNOFF_OUT)/pce_top \
-	    || failed="$$failed $$check"; \
+	for variant in base eco1; do \
+	  run_top=$(SIGNOFF_OUT)/pce_top; [ $$variant = base ] || run_top=$(SIGNOFF_OUT)/pce_top_$$variant; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	    [ $$variant = eco1 -a $$check = handoff ] && continue; \
+	    $(MAKE) --no-print-directory $$check TOP_VARIANT=$$variant SIGNOFF_RUN_TILE=$(SIGNOFF_OUT)/pce_tile SIGNOFF_RUN_TOP=$$run_top \
+	      || failed="$$failed $$check/$$variant"; \
+	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every check passed"

@@ -20,7 +20,7 @@ def setting(name, default):
 build = setting('BUILD_DIR', os.path.join(root, 'build', 'flow'))
 platform = setting('PLATFORM_DIR', '/opt/orfs/flow/platforms/ihp-sg13g2')
 tile_results = os.path.join(build, 'pce_tile', 'results', 'ihp-sg13g2', 'pce_tile', 'base')
-top_results = os.path.join(build, 'pce_top', 'results', 'ihp-sg13g2', 'pce_top', 'base')
+top_results = setting('TOP_RESULTS', os.path.join(build, 'pce_top', 'results', 'ihp-sg13g2', 'pce_top', 'base'))
 tile_netlist = setting('TILE_NETLIST', os.path.join(tile_results, '6_final.v'))
 tile_spef = setting('TILE_SPEF', os.path.join(tile_results, '6_final.spef'))
 top_netlist = setting('TOP_NETLIST', os.path.join(top_results, '6_final.v'))

@@ -1,7 +1,9 @@
 # Hand-off views
 
-HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
-HANDOFF_WORK ?= $(PROJECT_ROOT)/build/handoff_work
+include $(PROJECT_ROOT)/scripts/top_variant.mk
+
+HANDOFF_DIR ?= $(CHECKS_DIR)/handoff$(TOP_SUFFIX)
+HANDOFF_WORK ?= $(CHECKS_DIR)/handoff_work$(TOP_SUFFIX)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 HANDOFF_INSTANCES = u_tile0 u_tile1 u_tile2 u_tile3
@@ -26,11 +28,15 @@ handoff_libs_pce_tile = $(PLATFORM_DIR)/lib/$(handoff_stdcell_$(1))
 handoff_libs_pce_top = $(PLATFORM_DIR)/lib/$(handoff_stdcell_$(1)) $(PLATFORM_DIR)/lib/$(handoff_sram_$(1)) \
 	$(HANDOFF_DIR)/pce_tile/pce_tile_$(1).lib
 
+# final database and synthesis netlist of a level, the top's from its variant
+handoff_results = $(if $(filter pce_top,$(1)),$(TOP_RESULTS),$(call results,$(1)))
+handoff_synth = $(if $(filter pce_top,$(1)),$(TOP_SYNTH),$(BUILD_DIR)/$(1)/synth/$(1).v)
+
 # One session of a level's views: level, step name, corner, settings. A
 # session that exits on an error line fails too.
 define handoff_session
 	@echo "handoff: $(1) $(2)"; start=$$(date +%s); \
-	LEVEL=$(1) OUT=$(HANDOFF_DIR)/$(1) WORK=$(HANDOFF_WORK)/$(1) DB=$(call results,$(1))/6_final.odb \
+	LEVEL=$(1) OUT=$(HANDOFF_DIR)/$(1) WORK=$(HANDOFF_WORK)/$(1) DB=$(call handoff_results,$(1))/6_final.odb \
 	LEVEL_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc LIBS="$(call handoff_libs_$(1),$(3))" PLATFORM_DIR=$(PLATFORM_DIR) \
 	PROJECT_ROOT=$(PROJECT_ROOT) $(4) $(PNR_CMD) $(PROJECT_ROOT)/scripts/handoff_views.tcl > $(HANDOFF_WORK)/$(1)/$(2).log 2>&1 \
 	&& ! grep -q '^Error' $(HANDOFF_WORK)/$(1)/$(2).log \
@@ -40,11 +46,12 @@ endef
 
 # Every view of a level from its final database
 define handoff_level
-	@test -f $(call results,$(1))/6_final.odb || { echo "handoff: no $(call results,$(1))/6_final.odb, run the flow first"; exit 1; }
+	@test -f $(call handoff_results,$(1))/6_final.odb || { echo "handoff: no $(call handoff_results,$(1))/6_final.odb, run the flow first"; exit 1; }
+	@test -f $(call handoff_synth,$(1)) || { echo "handoff: no $(call handoff_synth,$(1)), run its synthesis first"; exit 1; }
 	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
-	cp $(call results,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(BUILD_DIR)/$(1)/synth/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_synth.v
+	cp $(call handoff_results,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(call handoff_synth,$(1)) $(HANDOFF_DIR)/$(1)/$(1)_synth.v
 	$(call handoff_session,$(1),physical,slow,STEP=physical)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(1),corner_$(corner),$(corner),STEP=corner CORNER=$(corner))
 	)
@@ -66,6 +73,10 @@ handoff: handoff-tile handoff-top handoff-register-file
 	@$(MAKE) --no-print-directory handoff-check
 	@echo "handoff: views in $(HANDOFF_DIR)"
 	@cd $(HANDOFF_DIR) && find . -type f | sort | xargs ls -l | awk '{printf "%12d  %s\n", $$5, $$9}'
+ifeq ($(TOP_VARIANT),base)
+	@echo "handoff: ECO 1 top"
+	@$(MAKE) --no-print-directory handoff TOP_VARIANT=eco1
+endif
 
 handoff-tile:
 	$(call handoff_level,pce_tile)

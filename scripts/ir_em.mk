@@ -1,9 +1,11 @@
 # Static IR drop and electromigration of both levels
 
+include $(PROJECT_ROOT)/scripts/top_variant.mk
+
 IR_EM_BUILD ?= $(BUILD_DIR)
-IR_EM_OUT ?= $(PROJECT_ROOT)/build/irem
+IR_EM_OUT ?= $(CHECKS_DIR)/irem$(TOP_SUFFIX)
 IR_EM_TILE_DB ?= $(IR_EM_BUILD)/pce_tile/results/ihp-sg13g2/pce_tile/base/6_final
-IR_EM_TOP_DB ?= $(IR_EM_BUILD)/pce_top/results/ihp-sg13g2/pce_top/base/6_final
+IR_EM_TOP_DB ?= $(IR_EM_BUILD)/pce_top/results/ihp-sg13g2/pce_top/$(TOP_VARIANT)/6_final
 IR_EM_TILE_VIEWS ?= $(IR_EM_BUILD)/pce_tile/views
 IR_EM_PENDING ?= $(PROJECT_ROOT)/signoff/pending
 IR_EM_SUPPLY = 1.2
@@ -39,27 +41,30 @@ define ir_em_level
 endef
 
 ir_em_check = python3 $(PROJECT_ROOT)/scripts/ir_em.py --tile $(1) --top $(2) --tech-lef $(3) \
-	--tile-limits $(PROJECT_ROOT)/signoff/pce_tile.limits.toml --top-limits $(PROJECT_ROOT)/signoff/pce_top.limits.toml \
+	--tile-limits $(PROJECT_ROOT)/signoff/pce_tile.limits.toml --top-limits $(PROJECT_ROOT)/signoff/pce_top$(TOP_SUFFIX).limits.toml \
 	--pending $(4) --supply $(IR_EM_SUPPLY)
 
 .PHONY: ir-em ir-em-cases ir-em-activity
 
 # Run the workload on both final netlists with a dump of the top's nets and
 # one tile's, through a wrapper that starts the dump, then count each net's
-# transitions and time high. The dump is removed once it is read.
+# transitions and time high. The dump is removed once it is read. The bench
+# and the package come from the top variant's design description.
+IR_EM_BENCH = $(addprefix $(PROJECT_ROOT)/,$(TOP_BENCH_FILES))
+IR_EM_PACKAGE = $(addprefix $(PROJECT_ROOT)/,$(filter %/pce_pkg.sv,$(TOP_RTL_FILES)))
 IR_EM_STDCELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 IR_EM_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 ir-em-activity:
+	@test -n "$(IR_EM_PACKAGE)" -a -n "$(IR_EM_BENCH)" || { echo "ir-em-activity: no package or bench in $(TOP_DESIGN)"; exit 1; }
 	@rm -rf $(IR_EM_WORKLOAD) && mkdir -p $(IR_EM_WORKLOAD)
 	@printf '%s\n' 'module ir_em_workload;' '  pce_top_tb bench ();' '  initial begin' \
 	  '    $$dumpfile("$(IR_EM_WORKLOAD)/workload.vcd");' '    $$dumpvars(1, bench.dut);' \
 	  '    $$dumpvars(1, bench.dut.$(IR_EM_TILE_INSTANCE));' '  end' 'endmodule' > $(IR_EM_WORKLOAD)/ir_em_workload.sv
-	@printf '%s\n' -DFUNCTIONAL '--timescale 1ns/1ps' $(PROJECT_ROOT)/rtl/pce_pkg.sv \
+	@printf '%s\n' -DFUNCTIONAL '--timescale 1ns/1ps' $(IR_EM_PACKAGE) \
 	  $(IR_EM_STDCELL_MODELS)/sg13g2_udp.v $(IR_EM_STDCELL_MODELS)/sg13g2_stdcell.v \
 	  $(IR_EM_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(IR_EM_SRAM_MODELS)/$(SRAM).v \
-	  $(IR_EM_TILE_DB).v $(IR_EM_TOP_DB).v $(PROJECT_ROOT)/model/pce_model_pkg.sv $(PROJECT_ROOT)/tb/pce_tb_pkg.sv \
-	  $(PROJECT_ROOT)/tb/pce_top_tb.sv $(IR_EM_WORKLOAD)/ir_em_workload.sv > $(IR_EM_WORKLOAD)/files.f
-	@echo "ir-em-activity: workload run on $(IR_EM_TOP_DB).v and $(IR_EM_TILE_DB).v"
+	  $(IR_EM_TILE_DB).v $(IR_EM_TOP_DB).v $(IR_EM_BENCH) $(IR_EM_WORKLOAD)/ir_em_workload.sv > $(IR_EM_WORKLOAD)/files.f
+	@echo "ir-em-activity: workload run on $(IR_EM_TOP_DB).v and $(IR_EM_TILE_DB).v, bench $(IR_EM_BENCH)"
 	@start=$$(date +%s); \
 	$(SIM_NETLIST_CMD) -f $(IR_EM_WORKLOAD)/files.f --top ir_em_workload --seed 1 +test=workload +seed=1 +period_ns=6.666 \
 	  > $(IR_EM_WORKLOAD)/workload.log 2>&1; status=$$?; \

@@ -17,6 +17,8 @@ build = env.get('BUILD_DIR', os.path.join(root, 'build', 'flow'))
 platform = env['PLATFORM_DIR']
 paths = env.get('RESIDUAL_PATHS', '100')
 results = os.path.join(build, level, 'results', 'ihp-sg13g2', level, 'base')
+if level == 'pce_top' and env.get('TOP_RESULTS'):
+    results = env['TOP_RESULTS']
 os.makedirs(output, exist_ok=True)
 
 libs = {
@@ -68,7 +70,7 @@ def reported(corner):
 for path in (os.path.join(results, '6_final.odb'), os.path.join(results, '6_final.spef')):
     if not os.path.exists(path):
         fail(f'missing {path}')
-print(f'timing_residual: {level}, worst {paths} endpoints a corner, func mode')
+print(f'timing_residual: {level} from {results}, worst {paths} endpoints a corner, func mode')
 for corner in ('slow', 'fast'):
     spef = os.path.join(signoff_dir, 'parasitics', f'{signoff_corner[corner]}.spef')
     if not os.path.exists(spef):

@@ -20,6 +20,7 @@ SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 TILE_CHAINS = 4
 TOP_CHAINS = 20
 MAX_LENGTH = 2000
+PLAIN_SEQUENTIAL = re.compile(r"sg13g2_(df|dl[hl])\w*$")
 
 TOKEN = re.compile(
     r"\\\S+"
@@ -378,6 +379,12 @@ def report_chains(level, design, chains):
     say(f"{level}: {len(design.flops)} scan flops, {len(outside)} on no chain")
     if outside:
         faults.append(f"{level}: {len(outside)} scan flops on no chain, first {outside[0]}")
+    # A flop or latch left out of scan, as an ECO can add one, is on no chain
+    # that the trace above can see.
+    plain = [instance.name for instance in design.module.instances if PLAIN_SEQUENTIAL.match(instance.cell)]
+    if plain:
+        say(f"{level}: {len(plain)} flops or latches are not scan flops, first {plain[0]}")
+        faults.append(f"{level}: {len(plain)} non-scan flops or latches, first {plain[0]}")
     enable = scan_enable_faults(design)
     if enable:
         faults.append(f"{level}: {len(enable)} scan enable pins not on scan_en, first {enable[0]}")
@@ -385,7 +392,7 @@ def report_chains(level, design, chains):
 
 
 def cut_chain(netlist, chains, case, output):
-    """Write a copy of the netlist with the scan input of one flop left open."""
+    """Write a copy of the netlist with the scan input of one flop left open, or the flop swapped for a plain one."""
     chain = chains[case["chain"]]
     if not 1 <= case["flop"] <= len(chain.flops):
         raise ValueError(f"chain {case['chain']} has {len(chain.flops)} flops of its own, no flop {case['flop']}")
@@ -400,6 +407,10 @@ def cut_chain(netlist, chains, case, output):
     cut, changes = re.subn(r"\.SCD\((?:[^()]*)\)", ".SCD()", statement)
     if changes != 1:
         raise ValueError(f"no single SCD pin on {flop}")
+    if "swap" in case:
+        cut = re.sub(r"sg13g2_sdf\w+", case["swap"], statement, count=1)
+        cut = re.sub(r",?\s*\.SC[DE]\((?:[^()]*)\)", "", cut)
+        cut = cut.replace("(,", "(")
     Path(output).write_text(text[:start] + cut + text[end:])
     return flop
 
@@ -502,7 +513,8 @@ def cut_case(path, tile, top, library, tile_chains, top_chains, command, args):
             flop = cut_chain(top, top_chains, case, broken)
         else:
             raise ValueError(f"unknown level {level}")
-        say(f"{name}: scan input of {flop} left open in {broken}")
+        change = f"swapped for {case['swap']}" if "swap" in case else "left with its scan input open"
+        say(f"{name}: {flop} {change} in {broken}")
         if level == "tile":
             _, chains, faults = level_check(name, broken, library, TILE_CHAINS, None)
         else:
@@ -512,6 +524,8 @@ def cut_case(path, tile, top, library, tile_chains, top_chains, command, args):
         return [f"{name} not built"]
     for fault in faults:
         say(f"trace: {fault}")
+    if "swap" in case and not any("non-scan" in fault for fault in faults):
+        return [f"{name}: the trace did not find the plain {case['swap']} in place of {flop}"]
 
     # The cut netlist must fail on its own chain and on no other, or the test proves nothing.
     files = tile_files(broken) if level == "tile" else top_files(tile, broken)
@@ -556,8 +570,8 @@ def main():
     # check the inputs first
     command = os.environ.get("SIM_NETLIST_CMD", "").strip()
     stdcells, srams = model_files()
-    tile = Path(args.tile).resolve()
-    top = Path(args.top).resolve()
+    tile = Path(args.tile).absolute()
+    top = Path(args.top).absolute()
     needed = [
         tile,
         top,

@@ -10,6 +10,7 @@ expect=${2:?expected verdict pass or fail}
 case_file=${3:-}
 : "${SIM_CMD:?set SIM_CMD to the simulator run command given in tools/}"
 out=${XRESET_DIR:-build/xreset}
+design=${XRESET_DESIGN:-designs/pce_$level.json}
 
 if [ -n "$case_file" ]; then
   name=$(basename "$case_file" .patch)
@@ -21,10 +22,24 @@ log=$work/sim.log
 rm -rf "$work"
 mkdir -p "$work"
 
+# Take the RTL folder from the design description, which names every file
+# in one folder (rtl, or a variant's patched copy).
+if [ ! -f "$design" ]; then
+  echo "xreset $level $name: no design description $design, not run"
+  exit 2
+fi
+design_files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
+source_rtl=$(for file in $design_files; do dirname "$file"; done | sort -u)
+if [ -z "$source_rtl" ] || [ "$(echo "$source_rtl" | wc -l)" -ne 1 ] || [ ! -d "$source_rtl" ]; then
+  echo "xreset $level $name: $design does not name one RTL folder that exists (${source_rtl:-none}), not run"
+  exit 2
+fi
+echo "xreset $level $name: RTL from $source_rtl ($design)"
+
 # copy the RTL and apply the case
-rtl=rtl
+rtl=$source_rtl
 if [ -n "$case_file" ]; then
-  cp -r rtl "$work/rtl"
+  cp -r "$source_rtl" "$work/rtl"
   if ! patch -p1 --batch --forward -d "$work" < "$case_file" > "$work/patch.log" 2>&1; then
     cat "$work/patch.log"
     echo "xreset $level $name: case does not apply, not run"
@@ -36,8 +51,8 @@ fi
 # list the testbench first, then the design, the SRAM and the clock gate
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 files=(tests/xreset/xreset_${level}_tb.sv)
-for file in $(python3 -c "import json; print(' '.join(json.load(open('designs/pce_$level.json'))['files']))"); do
-  files+=("$rtl/${file#rtl/}")
+for file in $design_files; do
+  files+=("$rtl/$(basename "$file")")
 done
 if [ "$level" = top ]; then
   files+=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v")

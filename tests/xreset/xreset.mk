@@ -1,10 +1,15 @@
 # Reset check from unknown inputs
 
-XRESET_DIR = $(PROJECT_ROOT)/build/xreset
+include $(PROJECT_ROOT)/scripts/top_variant.mk
 
-# level, expected verdict and case of each run
-XRESET_RUNS = tile:pass top:pass \
-	tile:fail:xreset_bnd_busy top:fail:xreset_bnd_busy top:fail:xreset_axil_bvalid
+XRESET_DIR ?= $(CHECKS_DIR)/xreset$(TOP_SUFFIX)
+
+# Level, expected verdict and case of each run. The check runs on the RTL, so
+# a top variant runs the top's runs on the RTL that its design description
+# names. The tile is the same in every variant and runs with base alone.
+XRESET_TILE_RUNS = tile:pass tile:fail:xreset_bnd_busy
+XRESET_TOP_RUNS = top:pass top:fail:xreset_bnd_busy top:fail:xreset_axil_bvalid
+XRESET_RUNS = $(if $(filter base,$(TOP_VARIANT)),$(XRESET_TILE_RUNS)) $(XRESET_TOP_RUNS)
 
 .PHONY: xreset
 
@@ -14,7 +19,8 @@ xreset:
 	@failed=0; \
 	for run in $(XRESET_RUNS); do \
 	  set -- $$(echo $$run | tr : ' '); \
-	  SIM_CMD="$(SIM_CMD)" XRESET_DIR=$(XRESET_DIR) $(PROJECT_ROOT)/tests/xreset/run.sh $$1 $$2 \
+	  design=$(PROJECT_ROOT)/designs/pce_tile.json; [ $$1 = top ] && design=$(TOP_DESIGN); \
+	  SIM_CMD="$(SIM_CMD)" XRESET_DIR=$(XRESET_DIR) XRESET_DESIGN=$$design $(PROJECT_ROOT)/tests/xreset/run.sh $$1 $$2 \
 	    $${3:+$(PROJECT_ROOT)/tests/cases/$$3.patch} || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "xreset: every run ended as expected"; \
