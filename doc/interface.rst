@@ -3,8 +3,7 @@ Lehigh-PCE interface specification
 
 This document gives what is seen at the ports and registers of ``pce_top``
 and of its hardened tile ``pce_tile``, fully enough to verify the block from.
-The arithmetic that produces the results is in the specification
-(``plan.rst``).
+The arithmetic that produces the results is in the specification.
 
 Top-level ports
 ---------------
@@ -308,10 +307,20 @@ Registers
 ---------
 
 The register bank is reached through AXI4-Lite on ``aclk`` with 12-bit byte
-addresses and 32-bit data. Address bits 1:0 are ignored. Bits not listed read 0 and ignore writes. Write
-strobes are honoured byte by byte. An access to an address not listed ends
-with SLVERR (``2'b10``) and read data 0, and a write there changes nothing.
-Writes to read-only registers are ignored and end with OKAY.
+addresses and 32-bit data. Address bits 1:0 are ignored. Bits not listed read
+0 and ignore writes. Write strobes are honoured byte by byte. An access to an
+address not listed ends with SLVERR (``2'b10``) and read data 0, and a write
+there changes nothing. Writes to read-only registers are ignored and end with
+OKAY.
+
+The bank exists in two revisions. Revision 1 is the bank of release 1.1.
+Revision 2 comes with ECO 1 and adds two interrupt enables, ``IRQ_ENABLE``
+bits 3 (``SAT``) and 4 (``SINGULAR``). Every other register, every port and
+the timing of every stream are the same in both.
+Software tells the revisions apart by reading ``ID``, which holds 0x50434501
+in revision 1 and 0x50434502 in revision 2. The table gives both revisions,
+and the bits that only revision 2 has are marked as such. In revision 1 those
+bits are bits not listed, so they read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +333,8 @@ Writes to read-only registers are ignored and end with OKAY.
    * - 0x000
      - ``ID``
      - RO
-     - 0x50434501
-     - identification
+     - 0x50434501 (revision 1), 0x50434502 (revision 2)
+     - identification and revision
    * - 0x004
      - ``CTRL``
      - RW
@@ -342,7 +351,8 @@ Writes to read-only registers are ignored and end with OKAY.
      - ``IRQ_ENABLE``
      - RW
      - 0x00000000
-     - bit 1 ``DONE``, bit 2 ``FRAME_ERR``
+     - bit 1 ``DONE``, bit 2 ``FRAME_ERR``, bit 3 ``SAT`` (revision 2
+       only), bit 4 ``SINGULAR`` (revision 2 only)
    * - 0x010
      - ``COUNT``
      - RW
@@ -374,12 +384,21 @@ A write of ``START`` while ``BUSY`` is high is ignored. ``MODE``, ``SCALE``,
 ``COUNT`` and ``ORDER`` may be written at any time and take effect at the
 next start. ``BUSY`` is high from a start until the last tone of the update
 has left the chain. ``DONE`` is set when ``BUSY`` falls, also after a
-framing error, which then leaves both ``DONE`` and ``FRAME_ERR`` set. ``SAT`` and
-``SINGULAR`` are set when a flags word of a tone of the update has the
-bit. ``irq`` is high while ``STATUS`` bits 2:1 AND ``IRQ_ENABLE`` bits 2:1
-are not zero; it follows ``STATUS`` through a synchronizer and one ``aclk``
-flop, so it lags a change by up to four ``aclk`` cycles. When a W1C write
-and the setting of the same bit meet in one cycle, the bit is set.
+framing error, which then leaves both ``DONE`` and ``FRAME_ERR`` set.
+``SAT`` and ``SINGULAR`` are set when a flags word of a tone of the update
+has the bit, in both revisions. When a W1C write and the setting of the same
+bit meet in one cycle, the bit is set.
+
+``irq`` is high while a ``STATUS`` flag and the ``IRQ_ENABLE`` bit of the
+same number are both set. In revision 1 that is ``STATUS`` bits 2:1 AND
+``IRQ_ENABLE`` bits 2:1 not zero, so ``SAT`` and ``SINGULAR`` never raise
+``irq``. In revision 2 it is bits 4:1 of both registers, so each of
+``DONE``, ``FRAME_ERR``, ``SAT`` and ``SINGULAR`` raises ``irq`` when
+enabled. ``BUSY`` never raises it. ``irq`` follows both registers through a synchronizer and one ``aclk``
+flop, so it lags a change of either by up to four ``aclk`` cycles. Every bit
+of ``IRQ_ENABLE`` may be written at any time, during an update too, and
+takes effect on ``irq`` with that lag. Its revision-2 bits are written and
+read like bits 2:1, through byte 0 of the write strobes.
 
 A strobe is judged against the state at the start of its cycle: a drain
 whose last beat is accepted in that cycle is still running, and a bank whose
@@ -407,7 +426,8 @@ either domain is in reset.
    * - ``rst_n`` alone
      - 80 ns
      - The core, register bank, feeder, writer and tiles return to reset
-       values and the output banks are empty. ``est_ready`` and
+       values and the output banks are empty. Every bit of ``IRQ_ENABLE``,
+       the revision-2 bits included, returns to 0. ``est_ready`` and
        ``coef_valid`` are low. The AXI slave keeps running, holds
        ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low, and ends
        a transfer it had already accepted with SLVERR (read data 0), unless
@@ -420,7 +440,7 @@ either domain is in reset.
        progress is dropped, as AXI4 requires of a master reset with the
        slave. The core keeps computing, finishes the batch in progress, and
        starts no other until ``aresetn`` is released. Register values are
-       kept.
+       kept, all bits of ``IRQ_ENABLE`` included.
    * - both
      - 80 ns
      - Everything returns to reset values.
@@ -466,9 +486,11 @@ values below in every cycle. You can rely on these values and on no others.
      - ``sym_in`` two cycles earlier
      - ``sym_in`` two cycles earlier
    * - ``irq``
-     - set by ``STATUS`` and ``IRQ_ENABLE``
+     - set by ``STATUS`` and ``IRQ_ENABLE`` as in the registers section, in
+       each revision
      - low while ``aresetn`` is asserted; from the fourth ``aclk`` edge after
-       ``rst_n`` is asserted, low until the next write of ``START``
+       ``rst_n`` is asserted, low until the next write of ``START``, in both
+       revisions, because only an update sets a ``STATUS`` flag
 
 Note that ``coef_data`` and ``s_axi_rdata`` have no reset, so a beat or a
 read response that a reset cuts in its first cycle leaves its data on the bus.
