@@ -654,3 +654,13 @@ mode, and the tile views come from the routed tile.
      - 640
      - 0
      - 433,727 um2 of cells (88.1% with macros)
+   * - 18
+     - pce_top (ECO 1)
+     - 8348645
+     - ECO stage on the closure build; sign-off frozen and goals only
+     - +0.038 (flow)
+     - 0
+     - +0.039 (flow)
+     - n/a
+     - 0
+     - 64 cells added, 17 removed, 0 moved

@@ -1,0 +1,75 @@
+Run 18: ECO 1 on the closure build
+==================================
+
+The ECO stage (``make eco1-synth eco1-patch eco1-layout``, commit
+``8348645``) ran on the released top's final database of the closure build
+(run 17, ``d56cdc3``), copied into this checkout's build folder. It is a
+trial of the stage, not the release run: the clean ``make signoff`` with
+ECO 1 has not been made.
+
+Patch
+-----
+
+Synthesis of the patched RTL gives 9,274 cells against 9,265, but it maps
+much of the top differently, so registers are not compared by structure. The
+patch script simulates the patched synthesis netlist and the routed netlist
+on the same 65,536 random vectors at every register, macro and port, and
+takes a register as changed where its input values differ. The first attempt
+with 2,048 vectors missed ``held_read_data[4]`` and took rare decode nets for
+constants, because a 10-bit address decode is true in one vector in 1,024;
+16,384 and 65,536 vectors gave the same patch. The equivalence of the final
+netlist against the patched synthesis is the proof, not the simulation.
+
+======================  ==========================================================
+changed registers       ``u_cdc.held_read_data`` bits 0, 1, 3, 4, ``u_regs.irq_level``
+new registers           ``u_regs.irq_enable`` bits 3 and 4 (scan flops)
+new gates               24
+released nets reused    38, each given one isolation buffer
+cells swept             17
+======================  ==========================================================
+
+Layout
+------
+
+Three fixes came out of the first layouts, each read from the paths:
+
+* New cells on released decode nets, placed 300 um away, slowed the
+  released ``irq_enable[2]`` path from +1.73 to -0.39 ns (path-delay group
+  of the bridge's qualified crossing). Every released net that a new cell
+  reads now drives the new loads through one ``sg13g2_buf_2`` beside its
+  driver, and new flops are placed with the released bits of their own
+  register. All new paths then met (worst new endpoint +1.17 ns setup,
+  +0.29 ns hold).
+* The router moved 216 untouched neighbour nets. Every wire within 40 um of
+  a touched net is now held as a special wire during the route and given
+  back after it, and the lower-layer wires of 98 nets that crossed the new
+  cells are taken off and routed with them. The router's antenna cure runs
+  inside the held route: a plain route afterwards rewrote 53 clock nets as
+  taper.
+* Sign-off's frozen check then reads 215 nets rerouted, of which 6 are
+  outside the nets the stage touched.
+
+Result
+------
+
+::
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 17 changes
+            note: clock_tree: frozen.except allows 2 changes
+    figures: cells_added 64, cells_removed 17, cells_resized 0, cells_moved 0, nets_rerouted 215
+
+The flow's timing after the ECO reads worst setup +0.038 ns (scan enable into
+the tiles, which sign-off holds at 0 in the functional mode) and worst hold
++0.039 ns (``u_pass.stage_two``, whose stage-one nets crossed the new cells
+and were rerouted), against +0.149 and +0.079 ns on the released database.
+The project's checks with ``TOP_VARIANT=eco1`` on this database: floorplan
+and scan targets pass (chains of 95, 1,383, 1,385 and 1,383 flops), scan
+flush passes, flat timing func slow +0.392 / +0.029 ns and fast hold
++0.003 ns, IR drop 0.460% (VDD) and 0.409% (VSS) at the top with worst EM
+ratio 0.374, register-file report as released, hand-off views pass
+(largest difference -0.0083 ns).
+
+Not run here: sign-off's full run on ``pce_top_eco1`` (equivalence, RTL,
+slack, DRC, LVS, gate simulation, power, IR, bench, mutants), the timing
+residual, and ``--release``.
