@@ -37,10 +37,16 @@ proc eco_master {name} {
     return $master
 }
 
+# Names in the database keep the brackets of a flattened name escaped, as
+# the released registers' do, so that the DEF, SPEF and netlist agree.
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_register {name master} {
     if {[$::block findInst $name] ne "NULL"} { utl::error FLW 941 "ECO: register $name already exists." }
-    set inst [odb::dbInst_create $::block [eco_master [dict get $::scan_twin $master]] $name]
-    set q_name [regsub {\$.*$} $name ""]
+    set inst [odb::dbInst_create $::block [eco_master [dict get $::scan_twin $master]] [escaped $name]]
+    set q_name [escaped [regsub {\$.*$} $name ""]]
     if {[$::block findNet $q_name] ne "NULL"} { set q_name "${q_name}_eco" }
     [$inst findITerm Q] connect [odb::dbNet_create $::block $q_name]
     lappend ::eco_new_insts $inst
@@ -92,7 +98,7 @@ proc eco_connect {inst_name pin kind args} {
 # Place a new register with the released bits of its own register, where
 # it has some.
 proc eco_anchor {name args} {
-    dict set ::eco_anchors $name $args
+    dict set ::eco_anchors [escaped $name] $args
 }
 
 proc sink_count {net} {
@@ -104,7 +110,7 @@ proc sink_count {net} {
 # Keep a new register's clock and reset candidates: the released registers
 # on the same net in the patched netlist.
 proc eco_sibling {name pin args} {
-    dict set ::eco_siblings $name $pin $args
+    dict set ::eco_siblings [escaped $name] $pin $args
 }
 
 set ::eco_siblings {}
@@ -280,7 +286,42 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+
+# Keep the new cells off the lower-layer wires of clock nets, which the
+# route below would otherwise have to take off and lay anew, so that the
+# tree's arrivals stay as released.
+set xs {}
+set ys {}
+foreach inst $::eco_new_insts {
+    lassign [centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+}
+set reach [expr {100 * $units}]
+set area [list [expr {[tcl::mathfunc::min {*}$xs] - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {[tcl::mathfunc::max {*}$ys] + $reach}]]
+set keep_out {}
+set shape [odb::dbShape]
+set pad [expr {round(0.5 * $units)}]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    set itr [odb::dbWireShapeItr]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getBottomLayer] : [$shape getTechLayer]}]
+        if {[$layer getRoutingLevel] > 2} continue
+        lappend keep_out [odb::dbBlockage_create $block [expr {[$shape xMin] - $pad}] [$shape yMin] \
+            [expr {[$shape xMax] + $pad}] [$shape yMax]]
+    }
+}
+puts "ECO: [llength $keep_out] clock wire shapes kept clear of new cells"
 detailed_placement
+foreach blockage $keep_out { odb::dbBlockage_destroy $blockage }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst $::eco_new_insts {
     lassign [$inst getLocation] x y
@@ -391,6 +432,11 @@ foreach net [$block getNets] {
         if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { set near 1; break }
     }
     if {!$near} continue
+    # A copy is no wider than its wire, so the router would keep only the
+    # default spacing from it. The copies of nets with a non-default rule
+    # (the clock tree's double spacing) are widened by one spacing on each
+    # side, so that new wires keep the rule's distance and add no coupling.
+    set widen [expr {[$net getNonDefaultRule] ne "NULL"}]
     set copy [odb::dbSWire_create $net ROUTED]
     set itr [odb::dbWireShapeItr]
     $itr begin $wire
@@ -400,7 +446,10 @@ foreach net [$block getNets] {
             set via_box [$via getBBox]
             odb::dbSBox_create $copy $via [expr {[$shape xMin] - [$via_box xMin]}] [expr {[$shape yMin] - [$via_box yMin]}] NONE
         } else {
-            odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            set layer [$shape getTechLayer]
+            set grow [expr {$widen ? [$layer getSpacing] : 0}]
+            odb::dbSBox_create $copy $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+                [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
         }
         incr shapes
     }
