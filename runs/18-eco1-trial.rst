@@ -49,8 +49,27 @@ Three fixes came out of the first layouts, each read from the paths:
 * Sign-off's frozen check then reads 215 nets rerouted, of which 6 are
   outside the nets the stage touched.
 
+* Sign-off then found 8 nets at the new flops without parasitics: the
+  flops were named with bare brackets, the released registers with escaped
+  ones. And ``u_pass.stage_two``'s clock arrived 0.13 ns late (port skew
+  0.62 ns against 0.5): nets rerouted off the new cells ran beside clock
+  trunks, whose held copies kept only the default spacing, and added up to
+  0.03 pF of coupling to them (SPEF of ``clknet_1_1_0_clk``: 0.128 pF
+  released, 0.151 pF). Fixed in ``91a66f1``: escaped names, new cells kept
+  off clock wires on Metal1 and Metal2, held copies of nets with a
+  non-default rule widened by one spacing a side.
+
 Result
 ------
+
+Sign-off on the ECO database of ``91a66f1`` (``--only structure, frozen,
+equiv, rtl, parasitics, slack, clocks, electrical, antenna, routing,
+goals``): every group passes but goals, which has no bench figure in a
+partial run. Setup +0.415 ns, hold +0.078 ns; cells added 64, removed 17,
+moved 0, resized 0; nets rerouted 219. The flow's own timing reads +0.144 /
++0.079 ns, against +0.149 / +0.079 ns on the released database.
+
+The first result, at ``8348645``:
 
 ::
 

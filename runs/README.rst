@@ -656,11 +656,11 @@ mode, and the tile views come from the routed tile.
      - 433,727 um2 of cells (88.1% with macros)
    * - 18
      - pce_top (ECO 1)
-     - 8348645
-     - ECO stage on the closure build; sign-off frozen and goals only
-     - +0.038 (flow)
+     - 91a66f1
+     - ECO stage on the closure build; sign-off groups passed one at a time
+     - +0.415
      - 0
-     - +0.039 (flow)
+     - +0.078
      - n/a
      - 0
      - 64 cells added, 17 removed, 0 moved
