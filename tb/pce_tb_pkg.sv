@@ -17,6 +17,7 @@ package pce_tb_pkg;
     THROUGHPUT,
     FRAMING,
     FLAGS,
+    QUEUE,
     TIMEOUT,
     NUM_CLASSES
   } error_class_t;
@@ -32,6 +33,7 @@ package pce_tb_pkg;
       THROUGHPUT: return "THROUGHPUT";
       FRAMING: return "FRAMING";
       FLAGS: return "FLAGS";
+      QUEUE: return "QUEUE";
       TIMEOUT: return "TIMEOUT";
       default: return "OTHER";
     endcase
@@ -80,6 +82,15 @@ package pce_tb_pkg;
   localparam int TONE_LATENCY_MAX = 655;
   localparam int COMPLETE_AFTER_START = (BATCH_TONES - 1) * SLOT + TONE_LATENCY_MAX + 3;
   localparam int AXI_RELEASE_CYCLES = 8;
+
+  // row queue of each link buffer, from the specification
+  localparam int ROW_QUEUE_DEPTH = 24;
+
+  // link buffer row pointer checks, filled by the checker bound into each buffer
+  string row_check_buffers[$];
+  longint row_check_cycles[$];
+  int row_check_errors = 0;
+  int row_check_highest = 0;
 
   // tone contents
   typedef enum int {

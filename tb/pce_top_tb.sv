@@ -140,6 +140,7 @@ module pce_top_tb;
 
     int total;
     finishing = 1'b1;
+    report_row_checks();
     total = 0;
     $display("error counts by class:");
     for (int cls = 0; cls < NUM_CLASSES; cls++) begin
@@ -152,6 +153,36 @@ module pce_top_tb;
     else $display("BENCH FAIL (%0d errors)", total);
     $finish;
   endtask
+
+  // row read pointers that the bound checkers saw
+  function automatic void report_row_checks();
+
+    string tile;
+    int tiles[string];
+    longint fewest;
+    longint most;
+    if (row_check_buffers.size() == 0) begin
+      $display("%s: row read pointer not checked, no checker is bound in this build", test_name);
+      return;
+    end
+    fewest = row_check_cycles[0];
+    most = row_check_cycles[0];
+    foreach (row_check_buffers[i]) begin
+      tile = row_check_buffers[i];
+      for (int c = tile.len() - 1; c > 0; c--)
+        if (tile[c] == ".") begin
+          tile = tile.substr(0, c - 1);
+          break;
+        end
+      tiles[tile] = 1;
+      if (row_check_cycles[i] < fewest) fewest = row_check_cycles[i];
+      if (row_check_cycles[i] > most) most = row_check_cycles[i];
+    end
+    errors[QUEUE] += row_check_errors;
+    $display("%s: row read pointer checked below %0d in %0d link buffers of %0d tiles, %0d to %0d cycles each, highest %0d, %0d errors",
+             test_name, ROW_QUEUE_DEPTH, row_check_buffers.size(), tiles.num(), fewest, most, row_check_highest,
+             row_check_errors);
+  endfunction
 
   // stop a run that waits too long, so that one lost beat ends it
   bit stop_now = 1'b0;
@@ -2183,6 +2214,50 @@ module pce_top_tb;
     if (!known_run) begin
       fail(TIMEOUT, $sformatf("no run named %s", test_name));
       stop_now = 1'b1;
+    end
+  end
+
+endmodule
+
+// Row read pointer of a link buffer. Synthesis warns that the row queue's
+// read can pass its last entry, so the pointer is checked in every cycle from
+// the buffer's first reset on. An error is counted with the bench's own and
+// fails the run at its end, because a $error would stop it at once.
+//
+// Sign-off's bench may not reach inside the design, so this module is bound
+// into every pce_lbuf only by the project's own bench runs.
+module pce_lbuf_row_check
+  import pce_tb_pkg::*;
+(
+  input logic       clk,
+  input logic       rst_n,
+  input logic [4:0] row_read
+);
+
+  int index;
+  bit reset_seen = 1'b0;
+  string path;
+
+  // register the buffer by its own path
+  initial begin
+    path = $sformatf("%m");
+    index = row_check_buffers.size();
+    row_check_buffers.push_back(path.substr(0, path.len() - 13));
+    row_check_cycles.push_back(0);
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen = 1'b1;
+    end else if (reset_seen) begin
+      row_check_cycles[index]++;
+      if (row_read > row_check_highest) row_check_highest = row_read;
+      if ((row_read < 5'(ROW_QUEUE_DEPTH)) !== 1'b1) begin
+        row_check_errors++;
+        if (row_check_errors <= 20)
+          $display("[%0.3f ns] BENCH ERROR QUEUE: %s: row read pointer %0d, queue depth %0d",
+                   $realtime, row_check_buffers[index], row_read, ROW_QUEUE_DEPTH);
+      end
     end
   end
 
