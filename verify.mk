@@ -61,6 +61,8 @@ bench:
 function:
 	signoff run signoff/pce_tile.toml --only lock,design,bench,coverage --out $(PROJECT_ROOT)/build/signoff/function_tile
 	signoff run signoff/pce_top.toml --only lock,design,bench,coverage --out $(PROJECT_ROOT)/build/signoff/function_top
+	$(MAKE) --no-print-directory eco1-sources
+	signoff run signoff/pce_top_eco1.toml --only lock,design,bench --out $(PROJECT_ROOT)/build/signoff/function_eco1
 
 mutants:
 	signoff run signoff/pce_top.toml --only mutants --out $(PROJECT_ROOT)/build/signoff/mutants_top
