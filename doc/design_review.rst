@@ -80,6 +80,22 @@ covers it. A row stays open until its test has been run on the design.
        hold is budgeted at 1.2 ns, and each SRAM is clocked ahead of its
        registers, so that few delay cells are needed there.
      - top global-route congestion map; hold at the fast corner
+   * - DR-10
+     - Synthesis warns (SV-276) that the link buffer's read of its row queue
+       can pass entry 23.
+     - low
+     - The row read pointer wraps at the queue depth of 24; a checker bound
+       into every link buffer fails the run if it ever reads 24 or more.
+     - row read pointer check in every bench run of ``tests/run_bench.sh``,
+       failing on the planted overrun in ``tests/cases``
+   * - DR-11
+     - The README's routed picture is mostly the top grid, and the SRAMs and
+       strips are hard to see.
+     - low
+     - The README shows the placed floorplan with the macros, the tile row,
+       the strips and the stage regions labelled; the routed picture stays in
+       ``doc/images``.
+     - ``make images`` (``scripts/floorplan_image.py``)
    * - R2-1
      - A 1+1j LSB pivot gives a truncated root of 1, and row 0 of ``Q^H`` has
        norm 1.414.
