@@ -18,7 +18,7 @@ verilate = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(N
 	--top-module $(1) --Mdir $(VERIFY_DIR)/$(1) -o $(1) $(2) > $(VERIFY_DIR)/$(1).build.log 2>&1 \
 	|| { tail -20 $(VERIFY_DIR)/$(1).build.log; exit 1; }
 
-.PHONY: model unit chain bench function mutants ci
+.PHONY: model unit chain bench bench-cases function mutants ci
 
 # schedule model and reference-model self-test
 model:
@@ -64,11 +64,16 @@ function:
 	$(MAKE) --no-print-directory eco1-sources
 	signoff run signoff/pce_top_eco1.toml --only lock,design,bench --out $(PROJECT_ROOT)/build/signoff/function_eco1
 
+# planted row queue overrun, which the bench's row read pointer check must fail
+bench-cases:
+	BENCH_DIR=$(PROJECT_ROOT)/build/bench-cases CASE=tests/cases/bench_lbuf_row_overrun.patch CASE_CLASS=QUEUE \
+	  tests/run_bench.sh verilator workload
+
 mutants:
 	signoff run signoff/pce_top.toml --only mutants --out $(PROJECT_ROOT)/build/signoff/mutants_top
 
 # Run every CI step and report each verdict; fail at the end if any failed.
-CI_STEPS = model schedule-check unit xreset function mutants flow-ci ci-early ci-floorplan ci-checks
+CI_STEPS = model schedule-check unit xreset function bench-cases mutants flow-ci ci-early ci-floorplan ci-checks
 
 # the project's own checks on the CI flow's final databases
 ci-checks:

@@ -7,7 +7,7 @@
 ECO1_DIR = $(PROJECT_ROOT)/build/eco1
 ECO1_PATCHES = eco/rtl.patch eco/tb.patch
 
-.PHONY: eco1-sources
+.PHONY: eco1-sources eco1-bench
 
 # Copy the released RTL and bench, and apply the patches. A patch that does
 # not apply cleanly stops the build.
@@ -67,3 +67,8 @@ eco1-layout:
 	$(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/extract.tcl
 
 eco1: eco1-synth eco1-patch eco1-layout
+
+# every run of the revision 2 bench on the patched RTL, with the row read
+# pointer check bound
+eco1-bench: eco1-sources
+	BENCH_DIR=$(PROJECT_ROOT)/build/eco1/bench DESIGN=designs/pce_top_eco1.json tests/run_bench.sh verilator design
