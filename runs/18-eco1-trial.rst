@@ -69,6 +69,36 @@ partial run. Setup +0.415 ns, hold +0.078 ns; cells added 64, removed 17,
 moved 0, resized 0; nets rerouted 219. The flow's own timing reads +0.144 /
 +0.079 ns, against +0.149 / +0.079 ns on the released database.
 
+One run of every sign-off check on that database (``signoff run
+signoff/pce_top_eco1.toml``, in this checkout's build folder, not a clean
+one):
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    ERROR lvs          11 of 12 items passed
+            error inside/pce_tile: nothing shows that this macro is clean
+    OPEN  mutants      1 of 2 items passed
+
+Verdict: SIGNOFF FAIL, 28 passed (DRC main rules among them, 31 min, no
+marker; goals 7 of 7); failed lvs, levels and record; open mutants. LVS and
+levels failed on the tile: this build folder held no sign-off run of the
+tile's GDS, which ``make signoff`` runs first. record failed because
+``runs/signoff.csv`` has no row for ``pce_top_eco1`` before a run with
+``--record``.
+
+The project's checks with ``TOP_VARIANT=eco1`` on the same database:
+floorplan and scan targets pass, scan flush passes (and its plain-flop case
+fails as it must), flat timing func slow +0.414 / +0.042 ns and fast hold
++0.004 ns, IR 0.459% (VDD) and 0.403% (VSS) at the top with no EM failure.
+
 The first result, at ``8348645``:
 
 ::
