@@ -27,3 +27,18 @@ pce_top,setup_slack_ns,0.54318
 pce_top,synth_cells,9249
 pce_top,timed_endpoints,26550
 pce_top,wire_length_um,3.65241e+06
+pce_top_eco1,bench_tone_cycles,388
+pce_top_eco1,cell_area_um2,434266
+pce_top_eco1,core_area_um2,6.89196e+06
+pce_top_eco1,die_area_um2,6.99799e+06
+pce_top_eco1,die_aspect,2
+pce_top_eco1,excepted_endpoints,1328
+pce_top_eco1,exceptions,19
+pce_top_eco1,hold_slack_ns,0.078497
+pce_top_eco1,max_delays_ns,6.666
+pce_top_eco1,period_ns,6.666
+pce_top_eco1,power_mw,176.954
+pce_top_eco1,setup_slack_ns,0.414516
+pce_top_eco1,synth_cells,9258
+pce_top_eco1,timed_endpoints,26564
+pce_top_eco1,wire_length_um,3.66281e+06
