@@ -72,3 +72,12 @@ eco1: eco1-synth eco1-patch eco1-layout
 # pointer check bound
 eco1-bench: eco1-sources
 	BENCH_DIR=$(PROJECT_ROOT)/build/eco1/bench DESIGN=designs/pce_top_eco1.json tests/run_bench.sh verilator design
+
+# picture of the ECO's region: added cells over the released placement, and
+# the removed cells where they stood
+ECO1_IMAGE_TITLE ?= ECO 1 on pce_top
+.PHONY: eco1-image
+eco1-image:
+	DEF=$(ECO1_RESULTS)/6_final.def BASE_DEF=$(ECO1_BASE)/6_final.def LEFS="$(CHECK_LEFS_pce_top)" PREFIX=$(ECO1_VARIANT)_ \
+	REGISTERS='u_regs.irq_enable[[]3[]]* u_regs.irq_enable[[]4[]]*' IMAGE=doc/images/pce_top_eco1.png IMAGE_WIDTH=1600 \
+	TITLE="$(ECO1_IMAGE_TITLE)" $(KLAYOUT_PYTHON) scripts/eco_image.py
