@@ -373,3 +373,54 @@ switches 0.50 times a cycle in the workload, and its stage drivers at the
 north edge of the core were the top's worst VSS load until the grid fed the
 far ends of their rows (run 15). If your symbol data switch less, the drop
 there falls with them.
+
+Revision 2 (ECO 1)
+------------------
+
+Release 1.2 carries revision 2 of the register bank, made by ECO 1 on the
+routed top of release 1.1. The tile is unchanged. ``make handoff`` writes the
+views of the revision 2 top into ``build/handoff_eco1/pce_top``, with the
+same file names as above, and checks them as it checks the released views.
+Use the views of the revision that you integrate, because the two differ in
+netlist, parasitics and port timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 2 against revision 1
+   * - registers
+     - ``IRQ_ENABLE`` bits 3 (``SAT``) and 4 (``SINGULAR``) are new, and
+       ``ID`` reads 0x50434502 (see the interface specification, section
+       Registers)
+   * - ports, pins, outline, obstructions
+     - unchanged
+   * - LEF antenna figures
+     - changed on ``s_axi_rdata[1]``, ``sym_in[28]`` and ``sym_in[37]``
+       (largest: ``sym_in[28]``, Metal5 area ratio 1,683 to 1,710)
+   * - Liberty models
+     - the same 3,510 arcs a corner, with new values
+   * - top scan chain 2 (``scan_in[2]``, ``clk``)
+     - 1,385 flops instead of 1,383; ``u_regs.irq_enable[3]`` and ``[4]``
+       are flops 832 and 833 from ``scan_in[2]``, ahead of
+       ``u_regs.irq_enable[1]``, so every later flop of the chain moves two
+       places towards ``scan_out[2]``
+   * - other scan chains
+     - unchanged (95, 1,383 and 1,383 at the top, 1,842 in each tile chain)
+   * - power and IR drop
+     - 176.95 mW against 176.92 mW (sign-off ``power``); IR drop unchanged
+       at 0.459% (VDD) and 0.403% (VSS) at the top
+
+In the hand-off check's flat timing (run 19), the port slack of revision 2
+differs from revision 1 by more than 5 ps at 164 of 1,746 port checks at
+the slow corner, 65 at typ and 26 at fast. The largest changes are the setup
+of ``est_first`` and ``est_valid``, up to 0.18 ns less with 3.6 ns left. The
+worst port slack of each kind moved by at most 6 ps, and the model of
+revision 2 stays within 0.025 ns of flat timing (largest -0.0082 ns,
+``sym_out[132]`` setup, slow). The budgets in the constraints are the same
+for both revisions. The input hold of ``coef_ready`` keeps +0.004 ns in
+flat timing of revision 2, as in revision 1.
+
+Your scan patterns for chain 2 must be regenerated from the revision 2
+netlist. Software should read ``ID`` before it writes ``IRQ_ENABLE`` bits 3
+and 4, since revision 1 ignores those writes and reads the bits as 0.

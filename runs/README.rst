@@ -664,3 +664,33 @@ mode, and the tile views come from the routed tile.
      - n/a
      - 0
      - 64 cells added, 17 removed, 0 moved
+   * - 19
+     - pce_tile
+     - 1c8f8da
+     - release run with ECO 1: SIGNOFF PASS (28)
+     - +0.567
+     - 0
+     - +0.042
+     - n/a
+     - 0
+     - 915,089 um2 of cells (83.4%)
+   * - 19
+     - pce_top
+     - 1c8f8da
+     - release run with ECO 1, release 1.1 rebuilt: SIGNOFF OPEN, 29 passed, only the control mutants open
+     - +0.543
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - 433,727 um2 of cells (88.1% with macros)
+   * - 19
+     - pce_top (ECO 1)
+     - 1c8f8da
+     - release run with ECO 1: SIGNOFF OPEN, 30 passed, only the control mutants open
+     - +0.415
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - 64 cells added, 17 removed, 0 moved, 219 nets rerouted
