@@ -181,11 +181,31 @@ release run hangs in every bench run: all 2,048 estimate beats are
 accepted and no coefficient beat leaves. It fails the same way from three
 random starts, so its logic differs, not its initial state.
 
-Whether the hanging netlist comes from a reachable unknown value in the RTL,
-which each reading may resolve another way, or from a wrong reading, is
-not settled in this run. The sign-off's equivalence checks of the ECO
-netlist against the patched RTL passed, and so did gate simulation of the
-synthesized and final netlists from three random starts and from all ones.
+The cause is in the mutant check's reading, not in the design. Registers of
+both netlists were compared in every cycle of the numeric run, in the
+project's own simulation of the two netlists with the same bench. They agree
+up to cycle 842. At cycle 843 the first entry of tile 0's coefficient queue
+(``u_tile0.u_tctl.coef_entry``, ``pce_tctl.sv`` lines 508 to 521) is
+written in the good netlist and stays 0 in the bad one, and tile 0 then
+rotates with zeros and never drains. The bad netlist lacks 31 cells, all in
+tile 0: the queue's write port (its read port is kept), the write pointer,
+and the boundary unit's output registers that feed the write. Tiles 1 to 3
+keep the same logic. Removing a memory's write port while the memory is
+still read and the write enable is live is not a legal clean-up. The RTL
+there has no unknown value to resolve: the queue is 4 deep with 2-bit
+pointers, which have an asynchronous reset.
+
+The reading's first clean-up pass runs on several threads. Repeated 40
+times on the netlist saved just before it, the pass removed 2,857 cells in
+every repetition on one thread. On three threads it removed 2,887 cells in
+two of about 65 repetitions, exactly the bad reading's count and cells,
+once another wrong count (2,864), and it crashed once. On four threads it
+crashed after 24 repetitions. The four good readings are identical apart
+from their file paths. This is a fault of the sign-off command's mutant
+check, listed as such in the ``pce_top_eco1:mutants`` row of
+``signoff/pending``. The command is left as it is. The figure that stands
+for the check is that of the four good readings, 12 of 20 control mutants
+and 27 of 30 in all, which the release bars fail anyway.
 
 Not run or not checked here: the kit's extra DRC rules on the ECO top (a
 release of over 10,000 cells leaves them out, and ``pce_top_eco1.toml``
