@@ -15,6 +15,7 @@ include tests/scan/scan.mk
 include scripts/ir_em.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include scripts/antenna_strict.mk
 
 export PROJECT_ROOT BUILD_DIR NUM_CORES
 
@@ -230,7 +231,7 @@ flow-ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = check-floorplan scan-flush flat-timing register-file-report ir-em xreset handoff timing-residual
+SIGNOFF_CHECKS = check-floorplan scan-flush flat-timing register-file-report ir-em xreset handoff timing-residual antenna-strict
 .PHONY: signoff signoff-build signoff-checks
 signoff: signoff-build
 	$(MAKE) --no-print-directory signoff-checks

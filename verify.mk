@@ -73,7 +73,7 @@ mutants:
 	signoff run signoff/pce_top.toml --only mutants --out $(PROJECT_ROOT)/build/signoff/mutants_top
 
 # Run every CI step and report each verdict; fail at the end if any failed.
-CI_STEPS = model schedule-check unit xreset function bench-cases mutants flow-ci ci-early ci-floorplan ci-checks
+CI_STEPS = model schedule-check unit xreset function bench-cases antenna-strict-cases mutants flow-ci ci-early ci-floorplan ci-checks
 
 # the project's own checks on the CI flow's final databases
 ci-checks:
