@@ -16,6 +16,7 @@ include scripts/ir_em.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include scripts/antenna_strict.mk
+include scripts/drc_extra.mk
 
 export PROJECT_ROOT BUILD_DIR NUM_CORES
 
