@@ -307,7 +307,10 @@ outline (Metal1 to Metal5 for the tile, Metal1 to TopMetal2 for the top), so
 they show no free track and no wire inside. They carry the antenna figures
 of their pins: the gate area of every input that reaches a gate (all but
 ``test_mode`` in the tile and the 13 unread AXI4-Lite input bits at the
-top), and the diffusion and partial metal areas. They carry no metal
+top), and the diffusion and partial metal areas. Inside the block, the
+merged GDS of each top, tiles and SRAMs read flat, shows no marker in a
+strict antenna check that counts a diode only from the layer where it
+joins the net (``make antenna-strict``, run 20). They carry no metal
 density. The GDS of both levels carries no metal fill. Over the top's whole
 GDS, Metal1 is at 33.0%, Metal2 to Metal5 at 14.5 to 20.8% (minimum 35%),
 and TopMetal1 and TopMetal2 at 9.4% and 5.8% (minimum 25%) (run 17). You

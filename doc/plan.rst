@@ -941,6 +941,17 @@ region. A diode also sits beside each of the 384 tile input pins at the
 top, because the tile's abstract did not carry antenna figures when the
 top's flow was set up.
 
+The kit's antenna deck takes a net as protected as soon as a diode or a
+driver joins it on any layer, and the router's own check sees a tile pin
+only through the tile's abstract. A net that crosses a tile edge can meet
+its driver only on a higher metal, so neither check bounds the ratio of its
+lower layers. ``make antenna-strict``, part of ``make signoff``, runs a copy
+of the kit's deck, derived from it at run time, in which each layer's ratio
+counts as protected only where a diode joins the net at that layer or
+below, on each top's merged GDS with the tiles and SRAMs read flat. Any
+marker fails it. ``make antenna-strict-cases`` shows it failing on two
+planted layouts, one of which the kit's deck passes.
+
 ``make flow-ci`` builds both levels from synthesis in ``build/ci``, the tile
 through fill and its views, and the top through detailed routing and its
 post-route repair, and then reports and checks each level's last database

@@ -694,3 +694,33 @@ mode, and the tile views come from the routed tile.
      - n/a
      - 0
      - 64 cells added, 17 removed, 0 moved, 219 nets rerouted
+   * - 20
+     - pce_tile
+     - 7611b9c
+     - release run repeated on a new machine with the strict antenna check: SIGNOFF PASS (28), figures equal to run 19
+     - +0.567
+     - 0
+     - +0.042
+     - n/a
+     - 0
+     - 915,089 um2 of cells (83.4%)
+   * - 20
+     - pce_top
+     - 7611b9c
+     - the same run: SIGNOFF OPEN, 29 passed, only the control mutants open; strict antenna check 0 markers
+     - +0.543
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - 433,727 um2 of cells (88.1% with macros)
+   * - 20
+     - pce_top (ECO 1)
+     - 7611b9c
+     - the same run: SIGNOFF OPEN, 30 passed, only the control mutants open; strict antenna check 0 markers; extra DRC rules 0 markers; --release FAIL on the control mutants alone (31 passed)
+     - +0.415
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - 64 cells added, 17 removed, 0 moved, 219 nets rerouted
