@@ -65,10 +65,10 @@ rule in the report, or on a deck run that does not end.
      - kit's deck
      - strict check
    * - ``pce_top``, release 1.1 (run 20)
-     - (sign-off ``drc``, ``antenna``: pass)
+     - not run on its own (sign-off's ``drc`` and ``antenna`` pass)
      - 0 markers, 31 rules reported, 24 minutes on 4 threads
    * - ``pce_top_eco1`` (run 20)
-     - (sign-off ``drc``, ``antenna``: pass)
+     - not run on its own (sign-off's ``drc`` and ``antenna`` pass)
      - 0 markers, 31 rules reported, 21 minutes on 4 threads
    * - planted ``plate_no_diode``: 40 um Metal2 plate on an inverter input
      - 12 markers
