@@ -1,5 +1,7 @@
 # Verification targets
 
+include scripts/top_variant.mk
+
 VERILATOR ?= verilator
 VERIFY_DIR = $(PROJECT_ROOT)/build/verify
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -71,6 +73,14 @@ bench-cases:
 
 mutants:
 	signoff run signoff/pce_top.toml --only mutants --out $(PROJECT_ROOT)/build/signoff/mutants_top
+
+# Survivor analysis of the top's control mutants: the bench with a probe of
+# the tile control, grouped by schedule, and hand-made copies of survivors 95,
+# 102 and 104 (tests/survivors; four builds side by side, about ten minutes;
+# not in CI). TOP_VARIANT=eco1 runs it on the patched RTL and bench.
+.PHONY: survivors
+survivors: $(if $(filter eco1,$(TOP_VARIANT)),eco1-sources)
+	DESIGN=$(TOP_DESIGN) SURVIVORS_DIR=$(CHECKS_DIR)/survivors$(TOP_SUFFIX) tests/survivors/survivors.sh
 
 # Run every CI step and report each verdict; fail at the end if any failed.
 CI_STEPS = model schedule-check unit xreset function bench-cases antenna-strict-cases mutants flow-ci ci-early ci-floorplan ci-checks

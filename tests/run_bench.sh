@@ -42,7 +42,10 @@ build=${BENCH_DIR:-build/bench}/$simulator
 mkdir -p "$build"
 
 # CASE names a patch from tests/cases that plants a fault in a copy of the
-# RTL; every run must then fail with an error of class CASE_CLASS.
+# RTL; every run must then fail with an error of class CASE_CLASS. With
+# CASE_CLASS=none the patch is a hand-made copy of a surviving mutant, and the
+# runs are judged as on the released RTL, so that the summary says whether
+# the bench catches it.
 case_file=${CASE:-}
 rtl_copy=
 if [ -n "$case_file" ]; then
@@ -65,6 +68,13 @@ row_buffers=8
 bind=$build/row_check_bind.sv
 echo "bind pce_lbuf pce_lbuf_row_check u_row_check (.clk(clk), .rst_n(rst_n), .row_read(row_read));" > "$bind"
 
+# EXTRA_FILES names bench-side files (probes and their binds) to build in too;
+# their output lines start with "- ", which the verdict below passes over.
+extra_files=${EXTRA_FILES:-}
+for file in $extra_files; do
+  [ -f "$file" ] || { echo "no bench file $file"; exit 2; }
+done
+
 # design files, the kit's SRAM and clock-gate models, the bench and the bind
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 files=$build/files.f
@@ -79,6 +89,7 @@ files=$build/files.f
   echo "tb/models/sg13g2_slgcp_1.v"
   json_list bench.files
   echo "$bind"
+  for file in $extra_files; do echo "$file"; done
 } > "$files"
 echo "design $design, file list $files"
 
@@ -98,6 +109,7 @@ fi
 # run each entry and keep its log, named as sign-off names its runs
 failed=0
 passed=0
+broken=0
 total_start=$(date +%s.%N)
 for entry in "${runs[@]}"; do
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
@@ -122,7 +134,7 @@ for entry in "${runs[@]}"; do
   fi
 
   # a planted case counts as caught only if its own class of error was raised
-  if [ -n "$case_file" ]; then
+  if [ -n "$case_file" ] && [ "$CASE_CLASS" != none ]; then
     if [ $verdict = FAIL ] && grep -q "BENCH ERROR $CASE_CLASS" "$log"; then
       verdict=CAUGHT
       passed=$((passed + 1))
@@ -134,6 +146,11 @@ for entry in "${runs[@]}"; do
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
+    # a survivor counts as caught only by a bench error, not by a crash
+    if [ -n "$case_file" ] && ! grep -q "BENCH ERROR" "$log"; then
+      verdict=BROKEN
+      broken=$((broken + 1))
+    fi
   fi
   figure=$(grep -h '^FIGURE' "$log" | tr '\n' ' ')
   printf '%-12s %-6s %7.1f s  %s\n' "${name%%,*}" "$verdict" "$elapsed" "$figure"
@@ -144,6 +161,12 @@ for entry in "${runs[@]}"; do
   fi
 done
 printf 'all runs took %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
-[ -n "$case_file" ] && echo "case $(basename "$case_file"): $passed runs caught it, $failed missed it"
+if [ -n "$case_file" ]; then
+  if [ "$CASE_CLASS" = none ]; then
+    echo "case $(basename "$case_file"): $((failed - broken)) runs caught it, $passed missed it, $broken ended without a bench error"
+  else
+    echo "case $(basename "$case_file"): $passed runs caught it, $failed missed it"
+  fi
+fi
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,0 +1,26 @@
+// Binds the survivor analysis probe into every pce_tctl (make survivors).
+bind pce_tctl pce_probe_tctl u_probe_tctl (
+  .clk(clk),
+  .rst_n(rst_n),
+  .tile_q(tile_q),
+  .mode_q(mode_q),
+  .shared_q(shared_q),
+  .bnd_choose(bnd_choose),
+  .bnd_choose_high(bnd_choose_high),
+  .bnd_j(bnd_ctx_next.j),
+  .bnd_tone(bnd_ctx_next.tone),
+  .bnd_final(bnd_ctx_next.final_visit),
+  .low_absorb(low_absorb),
+  .low_pending(fwd_pivot_count != '0 || fwd_pivot_push),
+  .high_ready(ret_pivot_count != '0 || ret_pivot_push),
+  .high_final_owed(high_final_owed),
+  .bnd_free(!bnd_busy && !bnd_issue_q && coef_credit != '0),
+  .drain_choose(drain_choose),
+  .drain_choose_high(drain_choose_high),
+  .drain_tone_low(drain_tone[0]),
+  .drain_tone_high(drain_tone[1]),
+  .issue(issue),
+  .issue_unit(issue_unit),
+  .issue_op(issue_op),
+  .issue_ctx(16'(issue_ctx))
+);
