@@ -10,9 +10,14 @@ tone's tag belongs to it, with its cycle counted from that start. Two tones
 share a schedule when these lists are equal. Tones cut by a core reset are
 left out and counted.
 
+For survivor 102 it also gives, for every drain of tile 1's low row, the
+cycles since that row's final visit of the tone and whether another
+boundary choice of the tile came between.
+
 Fails when a log is missing, holds no probe line or a line that does not
-parse, when a mode has no tone or more schedules than --max-classes, or
-when a HOLD line says that survivor 95's term changed a boundary choice.
+parse, when a mode has no tone or more schedules than --max-classes, when
+tile 1 has no low-row drain, or when a HOLD line says that survivor 95's
+term changed a boundary choice.
 """
 
 import argparse
@@ -36,6 +41,7 @@ def read_log(path, errors):
     resets = []
     holds = []
     lines = 0
+    drains = tile1_drains(path)
     for number, line in enumerate(open(path, errors='replace'), 1):
         line = line.rstrip('\n')
         if line.startswith('- HOLD'):
@@ -84,7 +90,32 @@ def read_log(path, errors):
             tone['events'].append(event + (cycle - tone['start'],))
     if lines == 0:
         errors.append('%s: no probe line' % path)
-    return tones, resets, holds
+    return tones, resets, holds, drains
+
+
+def tile1_drains(path):
+    """For survivor 102: each low-row drain of tile 1, with the cycles since
+    the row's final visit of its tone and whether another boundary choice
+    of the tile came between."""
+    choices = []
+    drains = []
+    for line in open(path, errors='replace'):
+        m = SCHED.match(line.rstrip('\n'))
+        if not m or m.group(2) != '1' or m.group(3) not in 'BD':
+            continue
+        cycle, rest = int(m.group(1)), m.group(4).split()
+        if m.group(3) == 'B':
+            choices.append((cycle, int(rest[1]), int(rest[2]), int(rest[3])))
+        elif rest[2] == '0':
+            tone = int(rest[1])
+            finals = [c for c, t, j, high in choices if t == tone and j == 7 and high == 0]
+            if not finals:
+                drains.append(None)
+                continue
+            final = finals[-1]
+            between = any(final < c < cycle for c, _, _, _ in choices)
+            drains.append((cycle - final, between))
+    return drains
 
 
 def main():
@@ -98,12 +129,15 @@ def main():
     classes = collections.defaultdict(dict)
     cut = 0
     hold_sum = collections.defaultdict(lambda: [0, 0, 0])
+    drain_sum = collections.Counter()
     for path in args.logs:
         if not os.path.isfile(path):
             errors.append('%s: no such log' % path)
             continue
         run = os.path.basename(path).split('test=')[-1].split(',verilator')[0].replace('.log', '')
-        tones, resets, holds = read_log(path, errors)
+        tones, resets, holds, drains = read_log(path, errors)
+        for drain in drains:
+            drain_sum[drain] += 1
         if not holds:
             errors.append('%s: no HOLD line' % path)
         for tile, hold, free, changed in holds:
@@ -152,6 +186,14 @@ def main():
         hold, free, changed = hold_sum[tile]
         print('tile %d: absorb hold on %d cycles, %d of them with the boundary free; '
               'survivor 95\'s term changed %d choices' % (tile, hold, free, changed))
+    if not drain_sum:
+        errors.append('tile 1: no low-row drain')
+    for drain, count in sorted(drain_sum.items(), key=lambda x: str(x[0])):
+        if drain is None:
+            print('tile 1: %d low-row drains with no final visit of their tone before them' % count)
+        else:
+            print('tile 1: %d low-row drains chosen %d cycles after the row\'s final visit, %s'
+                  % (count, drain[0], 'with another boundary choice between' if drain[1] else 'with no boundary choice between'))
     for error in errors:
         print('ERROR ' + error)
     print('SCHEDULE CLASSES ' + ('FAIL' if errors else 'PASS'))
