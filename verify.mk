@@ -76,7 +76,7 @@ mutants:
 
 # Survivor analysis of the top's control mutants: the bench with a probe of
 # the tile control, grouped by schedule, and hand-made copies of survivors 95,
-# 102 and 104 (tests/survivors; four builds side by side, about ten minutes;
+# 102 and 104 (tests/survivors; four builds side by side, about six minutes;
 # not in CI). TOP_VARIANT=eco1 runs it on the patched RTL and bench.
 .PHONY: survivors
 survivors: $(if $(filter eco1,$(TOP_VARIANT)),eco1-sources)

@@ -724,3 +724,13 @@ mode, and the tile views come from the routed tile.
      - n/a
      - 0
      - 64 cells added, 17 removed, 0 moved, 219 nets rerouted
+   * - 21
+     - pce_top, pce_top (ECO 1)
+     - 29fce7d
+     - survivor analysis (``make survivors``, both variants): five control schedules a mode over every tone of the twelve bench runs; hand-made control survivors 95, 102 and 104 pass every run; sign-off's mutant check at d85fadf again 12 of 20 control
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
