@@ -14,8 +14,12 @@ at ``d85fadf`` gave the figures of the earlier runs again (411 s)::
     OPEN  mutants      1 of 2 items passed, 411 s
         fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
 
-with the same eight control survivors. The design, the mutant draw and
-sign-off's configuration are unchanged.
+with the same eight control survivors. After it, the same check on the
+ECO top (``signoff run signoff/pce_top_eco1.toml --only mutants`` at
+``5b8ed88``, 365 s) gave 12 of 20 control and the same survivors, with its
+no-mutant baseline passing: the check's reading fault of run 19 did not
+show, so it has now shown once in ten readings of the patched RTL. The
+design, the mutant draw and sign-off's configuration are unchanged.
 
 The three survivors
 -------------------
