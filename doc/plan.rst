@@ -458,6 +458,17 @@ over-subscribed, for tones on consecutive slots and with empty slots between
 them, and prints the steady-state slot ``P``. The RTL asserts the same
 limits in every simulation.
 
+The built tiles show the same in the project's survivor analysis (``make
+survivors``, run 21), which records every boundary choice, drain choice and
+rotation-unit issue of the four tiles. Over every tone of the bench's
+twelve runs, the control of each mode takes one of five cycle schedules:
+one for the first tone after one or more empty slots, one each for the
+second and the third, and two that alternate with the tone parity from the
+fourth on. The
+data, the stream gaps and back-pressure, strobes, framing errors, resets
+and register traffic of the runs change none of them, since the tile chain
+takes no ready signal.
+
 ``SLOT_CYCLES`` and ``ROW_CYCLES`` are set in ``pce_pkg`` for the chosen
 ``M``. The throughput limit is 400 cycles a tone.
 
