@@ -223,6 +223,29 @@ flow-ci:
 	-$(call ci_equivalence,pce_top)
 	python3 scripts/check_flow.py $(CI_BUILD)/ci signoff/pending pce_tile pce_top
 
+# ECO 1 in CI: the ECO stage on the CI flow's top (the released top's final
+# database), then the same report, layout checks and equivalence as the
+# levels above, the equivalence against the patched RTL. Its copy of the
+# patched sources lies in the CI build folder.
+CI_ECO1_DIR = $(CI_BUILD)/eco1
+CI_ECO1_RESULTS = $(CI_BUILD)/pce_top/results/ihp-sg13g2/pce_top/eco1
+.PHONY: ci-eco1
+ci-eco1:
+	rm -f $(CI_BUILD)/ci/pce_top_eco1_*
+	test "$$(cat $(CI_BUILD)/ci/pce_top_last 2>/dev/null)" = eco || { echo "ci-eco1: the CI flow's top has no final database"; exit 1; }
+	@if $(CI_MAKE) eco1 ECO1_DIR=$(CI_ECO1_DIR) > $(CI_BUILD)/ci/pce_top_eco1_eco.log 2>&1; then echo eco > $(CI_BUILD)/ci/pce_top_eco1_last; \
+	else echo "flow-ci: pce_top_eco1 stopped in the ECO stage"; echo eco > $(CI_BUILD)/ci/pce_top_eco1_failed; echo none > $(CI_BUILD)/ci/pce_top_eco1_last; fi
+	ODB_FILE=$(CI_ECO1_RESULTS)/6_final.odb SDC_FILE=$(PROJECT_ROOT)/constraints/pce_top.sdc \
+	STAGE=route SLOW_LIBS="$(SLOW_LIBS_pce_top)" FAST_LIBS="$(FAST_LIBS_pce_top)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_NETLIST=$(CI_BUILD)/ci/pce_top_eco1_final.v CHECK_SPEF=$(CI_BUILD)/ci/pce_top_eco1_final.spef \
+	CHECK_LEFS="$(subst $(BUILD_DIR),$(CI_BUILD),$(CHECK_LEFS_pce_top))" \
+	$(PNR_CMD) flow/scripts/report_stage.tcl > $(CI_BUILD)/ci/pce_top_eco1_report.log 2>&1 || true
+	-EQ_STAGES=$(CI_BUILD)/pce_top_eco1/synth/stages EQ_BLACKBOXES="$(EQ_BLACKBOXES_pce_top)" EQ_LIBS="$(EQ_LIBS_pce_top)" \
+	EQ_FILES="$(subst rtl/,$(CI_ECO1_DIR)/rtl/,$(TOP_RTL))" EQ_CLOCKS="$(EQ_CLOCKS_pce_top)" EQ_THREADS=$(NUM_CORES) \
+	$(EQ_CMD) pce_top $(CI_BUILD)/ci/pce_top_eco1_final.v $(CI_BUILD)/equivalence_pce_top_eco1 > $(CI_BUILD)/ci/pce_top_eco1_equivalence.log 2>&1; \
+	echo $$? > $(CI_BUILD)/ci/pce_top_eco1_equivalence.status; cat $(CI_BUILD)/ci/pce_top_eco1_equivalence.log
+	python3 scripts/check_flow.py $(CI_BUILD)/ci signoff/pending pce_top_eco1
+
 # Every level from synthesis to GDS in an empty build folder, then ECO 1 on
 # the released top, then the sign-off command on each level and on the ECO,
 # and the project's own checks on both top databases (handoff builds both). The tile goes

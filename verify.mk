@@ -82,13 +82,29 @@ mutants:
 survivors: $(if $(filter eco1,$(TOP_VARIANT)),eco1-sources)
 	DESIGN=$(TOP_DESIGN) SURVIVORS_DIR=$(CHECKS_DIR)/survivors$(TOP_SUFFIX) tests/survivors/survivors.sh
 
-# Run every CI step and report each verdict; fail at the end if any failed.
-CI_STEPS = model schedule-check unit xreset function bench-cases antenna-strict-cases mutants flow-ci ci-early ci-floorplan ci-checks
+# CI in two lanes side by side, then the mutant check alone. The layout lane
+# runs the CI flow of both levels, ECO 1 on its top, and the checks on their
+# databases; the function lane needs only the sources. The mutant check comes
+# last, with no other work beside it, because its proofs stop at a wall-clock
+# limit. Each step's log is build/ci-steps/STEP.log, and its verdict a file
+# STEP.status; a step without a verdict counts as failed.
+CI_LAYOUT_STEPS = flow-ci ci-eco1 ci-early ci-floorplan ci-checks ci-eco1-checks
+CI_FUNCTION_STEPS = model schedule-check unit xreset function bench-cases antenna-strict-cases
+CI_LAST_STEPS = mutants
+CI_STEPS = $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS) $(CI_LAST_STEPS)
+CI_STEPS_DIR = $(PROJECT_ROOT)/build/ci-steps
+# The layout lane holds NUM_CORES threads; the function lane's compilers get
+# the rest of a 15-core machine.
+CI_FUNCTION_CORES ?= 6
 
 # the project's own checks on the CI flow's final databases
 ci-checks:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_BUILD) scan-flush flat-timing flat-timing-cases \
 	  register-file-report register-file-test ir-em ir-em-cases
+
+# the checks that ECO 1 changes the figures of, on the CI flow's ECO top
+ci-eco1-checks:
+	$(MAKE) --no-print-directory BUILD_DIR=$(CI_BUILD) TOP_VARIANT=eco1 check-floorplan scan-flush flat-timing
 
 ci-early:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_BUILD) early
@@ -96,14 +112,27 @@ ci-early:
 ci-floorplan:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_BUILD) check-floorplan
 
-ci:
-	@mkdir -p $(PROJECT_ROOT)/build/ci-steps
-	@failed=""; for step in $(CI_STEPS); do \
+# run the steps of CI_LANE in order, each with its log and verdict
+.PHONY: ci-lane
+ci-lane:
+	@for step in $(CI_LANE); do \
 	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step > $(PROJECT_ROOT)/build/ci-steps/$$step.log 2>&1; then \
-	    echo "ci: $$step passed"; \
-	  else \
-	    echo "ci: $$step FAILED"; tail -25 $(PROJECT_ROOT)/build/ci-steps/$$step.log; failed="$$failed $$step"; \
-	  fi; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_STEPS_DIR)/$$step.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	  echo "$$verdict" > $(CI_STEPS_DIR)/$$step.status; \
+	  echo "ci: $$step $$verdict ($$(( $$(date +%s) - start )) s)"; \
+	  [ $$verdict = passed ] || tail -25 $(CI_STEPS_DIR)/$$step.log; \
+	done
+
+ci:
+	@rm -rf $(CI_STEPS_DIR) && mkdir -p $(CI_STEPS_DIR)
+	@$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LAYOUT_STEPS)" > $(CI_STEPS_DIR)/lane-layout.log 2>&1 & layout=$$!; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_FUNCTION_STEPS)" NUM_CORES=$(CI_FUNCTION_CORES) > $(CI_STEPS_DIR)/lane-function.log 2>&1; \
+	wait $$layout; \
+	echo "ci: layout lane"; cat $(CI_STEPS_DIR)/lane-layout.log; \
+	echo "ci: function lane"; cat $(CI_STEPS_DIR)/lane-function.log; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LAST_STEPS)"; \
+	failed=""; for step in $(CI_STEPS); do \
+	  [ "$$(cat $(CI_STEPS_DIR)/$$step.status 2>/dev/null)" = passed ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; echo "ci: all steps passed"
