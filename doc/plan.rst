@@ -974,3 +974,10 @@ not pass, unless ``signoff/pending`` lists the miss under ``LEVEL.KEY`` (for
 example ``pce_top.drc``). The equivalence check holds ``scan_en`` low and
 leaves the scan outputs out. At the top, with two clocks, it does not check
 glitches or crossings.
+
+``make ci-eco1``, the next step of CI, runs ECO 1's stage (``make eco1``)
+on the CI flow's top, with the patched RTL copied into ``build/ci/eco1``,
+and reports, checks and proves the ECO's database in the same way under
+the key ``pce_top_eco1``; its equivalence is with the patched RTL. CI runs
+the layout steps and the function steps side by side, and the mutant check
+after both, alone, since its proofs stop at a wall-clock limit.
