@@ -255,7 +255,7 @@ ci-eco1:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = check-floorplan scan-flush flat-timing register-file-report ir-em xreset handoff timing-residual antenna-strict
+SIGNOFF_CHECKS = check-floorplan scan-flush flat-timing register-file-report ir-em xreset bench-design handoff timing-residual antenna-strict
 .PHONY: signoff signoff-build signoff-checks
 signoff: signoff-build
 	$(MAKE) --no-print-directory signoff-checks

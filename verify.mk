@@ -59,6 +59,13 @@ chain:
 bench:
 	tests/run_bench.sh verilator
 
+# every run of the top's bench as sign-off runs it (the plusargs of the
+# design description), with the row read pointer check bound into every link
+# buffer (DR-10); TOP_VARIANT=eco1 runs the revision 2 bench on the patched RTL
+.PHONY: bench-design
+bench-design: $(if $(filter eco1,$(TOP_VARIANT)),eco1-sources)
+	BENCH_DIR=$(CHECKS_DIR)/bench$(TOP_SUFFIX) DESIGN=$(TOP_DESIGN) tests/run_bench.sh verilator design
+
 # sign-off's function checks at both levels
 function:
 	signoff run signoff/pce_tile.toml --only lock,design,bench,coverage --out $(PROJECT_ROOT)/build/signoff/function_tile
@@ -83,13 +90,16 @@ survivors: $(if $(filter eco1,$(TOP_VARIANT)),eco1-sources)
 	DESIGN=$(TOP_DESIGN) SURVIVORS_DIR=$(CHECKS_DIR)/survivors$(TOP_SUFFIX) tests/survivors/survivors.sh
 
 # CI in two lanes side by side, then the mutant check alone. The layout lane
-# runs the CI flow of both levels, ECO 1 on its top, and the checks on their
-# databases; the function lane needs only the sources. The mutant check comes
-# last, with no other work beside it, because its proofs stop at a wall-clock
-# limit. Each step's log is build/ci-steps/STEP.log, and its verdict a file
-# STEP.status; a step without a verdict counts as failed.
-CI_LAYOUT_STEPS = flow-ci ci-eco1 ci-early ci-floorplan ci-checks ci-eco1-checks
-CI_FUNCTION_STEPS = model schedule-check unit xreset function bench-cases antenna-strict-cases
+# runs the CI flow of both levels, ECO 1 on its top (with its own copy of the
+# patched sources in the CI build folder), the checks on their databases, and
+# two planted cases; the function lane runs the checks on the sources, and it
+# alone writes build/eco1, the patched sources that sign-off's function checks
+# and the ECO bench read. The lanes take about the same time. The mutant check
+# comes last, with no other work beside it, because its proofs stop at a
+# wall-clock limit. Each step's log is build/ci-steps/STEP.log, and its
+# verdict a file STEP.status; a step without a verdict counts as failed.
+CI_LAYOUT_STEPS = flow-ci ci-eco1 ci-early ci-floorplan ci-checks ci-eco1-checks bench-cases antenna-strict-cases
+CI_FUNCTION_STEPS = model schedule-check unit xreset function ci-eco1-xreset eco1-bench
 CI_LAST_STEPS = mutants
 CI_STEPS = $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS) $(CI_LAST_STEPS)
 CI_STEPS_DIR = $(PROJECT_ROOT)/build/ci-steps
@@ -105,6 +115,10 @@ ci-checks:
 # the checks that ECO 1 changes the figures of, on the CI flow's ECO top
 ci-eco1-checks:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_BUILD) TOP_VARIANT=eco1 check-floorplan scan-flush flat-timing
+
+# the four-state reset check on the patched RTL
+ci-eco1-xreset: eco1-sources
+	$(MAKE) --no-print-directory xreset TOP_VARIANT=eco1
 
 ci-early:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_BUILD) early
