@@ -86,8 +86,10 @@ covers it. A row stays open until its test has been run on the design.
      - low
      - The row read pointer wraps at the queue depth of 24; a checker bound
        into every link buffer fails the run if it ever reads 24 or more.
-     - row read pointer check in every bench run of ``tests/run_bench.sh``,
-       failing on the planted overrun in ``tests/cases``
+     - row read pointer check in every bench run of ``tests/run_bench.sh``
+       (``make eco1-bench`` in CI, ``make bench-design`` for both tops in
+       ``make signoff``), failing on the planted overrun in ``tests/cases``
+       (``make bench-cases``, in CI)
    * - DR-11
      - The README's routed picture is mostly the top grid, and the SRAMs and
        strips are hard to see.
