@@ -126,6 +126,44 @@ settings. It failed as it must (``Verdict: NOT-EQUIVALENT (exit 1)``, a
 difference found at ``s_axi_rdata[0]``, which carries bit 0 of the ID
 register), at the synthesis step; the script's exit status was 1.
 
+A second version of the lanes
+-----------------------------
+
+The first version ran no bench with the row read pointer check of the link
+buffers (review finding DR-10) except the planted overrun, and neither did
+``make signoff``: the check was bound in every run of the project's bench,
+but nothing on a landing or in a release run called that bench. ``697ffe7``
+adds ``make eco1-bench`` (every run of the revision 2 bench on the patched
+RTL, with the check) and the four-state reset check on the patched RTL
+(``ci-eco1-xreset``) to the function lane, and moves the two planted cases
+to the layout lane, so that only the function lane writes ``build/eco1``,
+which sign-off's function checks and the ECO bench read; the layout lane's
+ECO stage uses its own copy in ``build/ci/eco1``. ``make signoff`` runs
+``make bench-design``, the same bench runs, for both tops.
+
+``.ci/run`` with an empty ``HOME``, in a fresh clone of ``5f691eb`` with the
+two files of ``697ffe7`` and an empty build folder: ``ci: all steps
+passed``, exit 0 after 1,387 s (23.1 minutes).
+
+.. code-block:: text
+
+   layout lane                      function lane
+   flow-ci          348 s           model                 59 s
+   ci-eco1           62 s           schedule-check       275 s
+   ci-early          53 s           unit                  33 s
+   ci-floorplan       1 s           xreset                 1 s
+   ci-checks        290 s           function             425 s
+   ci-eco1-checks    39 s           ci-eco1-xreset         1 s
+   bench-cases      185 s           eco1-bench           255 s
+   antenna-strict-cases 9 s
+   then: mutants    335 s
+
+The layout lane ended after 987 s and the function lane after 1,049 s. The
+ECO bench passed all twelve runs (63.2 s of runs), each with the row read
+pointer checked below 24 in the 8 link buffers of the 4 tiles, highest 23;
+the reset check ran the design and both planted cases on the patched RTL
+as expected (pass, fail, fail).
+
 Not run here
 ------------
 

@@ -736,8 +736,8 @@ mode, and the tile views come from the routed tile.
      - n/a
    * - 22
      - pce_top, pce_top (ECO 1)
-     - 01669d5, 80307c8
-     - sign-off's mutant check again (version 1.6d): 12 of 20 control on both tops where the RTL was read right; the reading fault dropped tile 0's coefficient queue write in one of three readings of the ECO top; CI in two lanes with ECO 1's stage (``make ci-eco1``) passed in 1,365 s; ECO top at the CI stage report setup +0.144 ns, hold +0.079 ns, equivalence with the patched RTL exit 0
+     - 01669d5, 80307c8, 697ffe7
+     - sign-off's mutant check again (version 1.6d): 12 of 20 control on both tops where the RTL was read right; the reading fault dropped tile 0's coefficient queue write in one of three readings of the ECO top; CI in two lanes with ECO 1's stage (``make ci-eco1``) passed in 1,365 s, and with the revision 2 bench's row read pointer check added in 1,387 s; ECO top at the CI stage report setup +0.144 ns, hold +0.079 ns, equivalence with the patched RTL exit 0
      - +0.144 (flow)
      - n/a
      - +0.079 (flow)
