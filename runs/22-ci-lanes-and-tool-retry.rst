@@ -164,6 +164,12 @@ pointer checked below 24 in the 8 link buffers of the 4 tiles, highest 23;
 the reset check ran the design and both planted cases on the patched RTL
 as expected (pass, fail, fail).
 
+The lanes' verdict was seen to fail twice on bad inputs, with short lanes
+of two quick steps: a last step that does not exist (``ci: no-such-step
+FAILED``, ``ci: failed: no-such-step``, exit 2), and a step in the list
+that no lane ran, so that it left no verdict (``ci: failed: model``, exit
+2).
+
 Not run here
 ------------
 
