@@ -173,8 +173,8 @@ that no lane ran, so that it left no verdict (``ci: failed: model``, exit
 Not run here
 ------------
 
-``make signoff`` was not run again: nothing that it builds changed, since
-the commits change only CI targets, documents and the pending row's text.
+``make signoff`` was not run in this run; it ran afterwards at
+``47b5c5e``, with ``make bench-design`` added, as run 23.
 CI on the landing itself is the landing's own run. The function lane's
 timing under load was seen on this one run only; the bench's figures were
 not compared with an unloaded run.

@@ -744,3 +744,33 @@ mode, and the tile views come from the routed tile.
      - n/a
      - 0
      - n/a
+   * - 23
+     - pce_tile
+     - 47b5c5e
+     - ``make signoff --record`` from an empty build folder, with every top bench run and its row read pointer check added (``make bench-design``): SIGNOFF PASS (28), figures equal to run 20
+     - +0.567
+     - 0
+     - +0.042
+     - n/a
+     - 0
+     - 915,089 um2 of cells (83.4%)
+   * - 23
+     - pce_top
+     - 47b5c5e
+     - the same run: SIGNOFF OPEN, 29 passed, only the control mutants open (12 of 20); bench with the row read pointer check 12 of 12 runs passed
+     - +0.543
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - 433,727 um2 of cells (88.1% with macros)
+   * - 23
+     - pce_top (ECO 1)
+     - 47b5c5e
+     - the same run: SIGNOFF OPEN, 30 passed, only the control mutants open (12 of 20, the RTL read right); bench with the row read pointer check 12 of 12 runs passed
+     - +0.415
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - 64 cells added, 17 removed, 0 moved, 219 nets rerouted
