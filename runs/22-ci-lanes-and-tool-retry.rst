@@ -164,6 +164,11 @@ pointer checked below 24 in the 8 link buffers of the 4 tiles, highest 23;
 the reset check ran the design and both planted cases on the patched RTL
 as expected (pass, fail, fail).
 
+After run 23, ``.ci/run`` ran the same way in a fresh clone of ``addec46``
+(later commits change only documents, run records and the pending row's
+text): ``ci: all steps passed``, exit 0 after 1,179 s, with the machine
+otherwise idle.
+
 The lanes' verdict was seen to fail twice on bad inputs, with short lanes
 of two quick steps: a last step that does not exist (``ci: no-such-step
 FAILED``, ``ci: failed: no-such-step``, exit 2), and a step in the list
