@@ -89,6 +89,17 @@ mutants:
 survivors: $(if $(filter eco1,$(TOP_VARIANT)),eco1-sources)
 	DESIGN=$(TOP_DESIGN) SURVIVORS_DIR=$(CHECKS_DIR)/survivors$(TOP_SUFFIX) tests/survivors/survivors.sh
 
+# The project's proofs of control survivors (tests/proofs; SymbiYosys with
+# ABC's PDR, four runs side by side; not in CI): survivor 104's property on a
+# tile with free inputs and a miter of the square root with a hand-made copy
+# of survivor 108, each with a planted variant that must fail.
+# PROOF_SET=open runs the properties of survivors 93, 95, 102 and 107 on the
+# whole top instead, which no run has decided yet (runs/24).
+# TOP_VARIANT=eco1 reads the patched RTL.
+.PHONY: survivor-proofs
+survivor-proofs: $(if $(filter eco1,$(TOP_VARIANT)),eco1-sources)
+	PROOF_SET=$(or $(PROOF_SET),decided) DESIGN=$(TOP_DESIGN) PROOFS_DIR=$(CHECKS_DIR)/proofs$(TOP_SUFFIX)$(if $(filter open,$(PROOF_SET)),_open) tests/proofs/run_proofs.sh
+
 # CI in two lanes side by side, then the mutant check alone. The layout lane
 # runs the CI flow of both levels, ECO 1 on its top (with its own copy of the
 # patched sources in the CI build folder), the checks on their databases, and
