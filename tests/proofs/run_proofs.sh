@@ -10,9 +10,12 @@
 #    the unit's inputs free, from a start of zeros.
 # PROOF_SET=decided (the default) runs the proofs that decide, each with a
 # planted bad variant that must fail. PROOF_SET=open runs the properties of
-# the other tile survivors on the whole top, which no run has decided yet
-# (runs/24); it has no planted variants, since a counterexample at the top
-# needs a whole batch of estimates first, deeper than the engine reaches.
+# the other tile survivors: on one tile with free inputs, where a
+# counterexample is reported as such (free inputs give orders that the chain
+# does not), and on the whole top, where each must be proved and none has
+# been yet (runs/24). The top runs have no planted variants, since a
+# counterexample at the top needs a whole batch of estimates first, deeper
+# than the engine reaches.
 # A proof passes only on PASS; FAIL, a time-out or an error is a miss, and a
 # planted variant that passes, times out or stops with an error fails the
 # run too.
@@ -137,6 +140,11 @@ survivor108-planted fail miter pce_sqrt survivor108_planted.patch
 "
 if [ "${PROOF_SET:-decided}" = open ]; then
   proofs="
+survivor93-tile any tile2 survivor93.sv
+survivor95-tile any tile2 survivor95.sv
+survivor102-tile any tile1 survivor102.sv
+survivor107-tile any tile0 survivor107.sv
+survivor107-both-tile any tile0 survivor107.sv -DCHECK_BOTH
 survivor93 pass top survivor93.sv
 survivor95 pass top survivor95.sv
 survivor102 pass top survivor102.sv
@@ -167,10 +175,12 @@ for name in $names; do
   [ -z "$verdict" ] && verdict=NONE
   seconds=$(cat "$dir/seconds" 2>/dev/null || echo "?")
   case $expect:$verdict in
-    pass:PASS) echo "$name: proved, $seconds s" ;;
+    pass:PASS|any:PASS) echo "$name: proved, $seconds s" ;;
+    any:FAIL) echo "$name: counterexample, $seconds s" ;;
     fail:FAIL) echo "$name: failed, as it must, $seconds s" ;;
     pass:*) echo "ERROR $name: $verdict after $seconds s, not proved ($dir/sby.log)"; failed=1 ;;
     fail:*) echo "ERROR $name: $verdict after $seconds s, where it must fail ($dir/sby.log)"; failed=1 ;;
+    any:*) echo "ERROR $name: $verdict after $seconds s, neither proved nor refuted ($dir/sby.log)"; failed=1 ;;
   esac
 done
 
