@@ -27,6 +27,11 @@
 
 set -u
 cd "$(dirname "$0")/../.."
+
+# The formal reader's clean-up pass runs on several threads; on the top's
+# model it crashed in one of three runs (run 24), and on one thread in none
+# of six.
+export YOSYS_MAX_THREADS=1
 out=${PROOFS_DIR:-build/proofs}
 jobs=${PROOF_JOBS:-4}
 limit=${PROOF_TIMEOUT:-3600}
