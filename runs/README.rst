@@ -774,3 +774,13 @@ mode, and the tile views come from the routed tile.
      - n/a
      - 0
      - 64 cells added, 17 removed, 0 moved, 219 nets rerouted
+   * - 24
+     - pce_top, pce_top (ECO 1)
+     - 7293685, 8882606
+     - sign-off's mutant check read three more times (two on the ECO top), each right: 12 of 20 control, the same survivors; the project's proofs (``make survivor-proofs``, both variants) prove control survivors 104 and 108 equal to the design, their planted variants fail; the equivalence checker gave no answer on 104; the properties of 93, 95, 102 and 107 have counterexamples on a tile with free inputs and did not decide in an hour on the whole top (``PROOF_SET=open``); CI passed in 1,579 s at 8882606
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
