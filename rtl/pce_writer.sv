@@ -62,6 +62,9 @@ module pce_writer
   logic              older_bank;
 
   logic              strobe_q;
+  logic              last_accepted_q;
+  logic [1:0]        bank_done_q;
+  logic [1:0]        bank_waiting;
   logic              drain_active;
   logic              drain_bank;
   logic              drain_bank_next;
@@ -141,9 +144,16 @@ module pce_writer
     end
   end
 
-  // choose the drain at a strobe
-  assign drain_start = strobe_q && !drain_active
-                       && (bank_state[0] == BANK_COMPLETE || bank_state[1] == BANK_COMPLETE);
+  // Choose the drain at a strobe. The strobe is judged against the state at
+  // the start of its own cycle: a drain whose last beat was accepted in that
+  // cycle was still running, and a bank whose last half was written in that
+  // cycle was not yet complete.
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_waiting[bank] = (bank_state[bank] == BANK_COMPLETE) && !bank_done_q[bank];
+    end
+  end
+  assign drain_start = strobe_q && !drain_active && !last_accepted_q && (|bank_waiting);
   assign strobe_miss = strobe_q && !drain_start;
   assign last_accepted = coef_valid && coef_ready && coef_last;
 
@@ -173,10 +183,11 @@ module pce_writer
           bank_state[bank] <= BANK_FREE;
         end
       end
-      if (bank_done_now[0] && bank_state[1] != BANK_COMPLETE) begin
-        older_bank <= 1'b0;
-      end else if (bank_done_now[1] && bank_state[0] != BANK_COMPLETE) begin
-        older_bank <= 1'b1;
+      // the older bank is the one that completed first
+      if (bank_done_now[0]) begin
+        older_bank <= (bank_state[1] == BANK_COMPLETE);
+      end else if (bank_done_now[1]) begin
+        older_bank <= (bank_state[0] != BANK_COMPLETE);
       end
     end
   end
@@ -187,26 +198,30 @@ module pce_writer
     end
   end
 
-  // register the strobe and count misses
+  // register the strobe with the events of its cycle, and count misses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_q <= 1'b0;
+      last_accepted_q <= 1'b0;
+      bank_done_q <= '0;
       strobe_misses <= '0;
     end else begin
       strobe_q <= coef_sym_strobe;
+      last_accepted_q <= last_accepted;
+      bank_done_q <= bank_done_now;
       if (strobe_miss && strobe_misses != '1) begin
         strobe_misses <= strobe_misses + 32'd1;
       end
     end
   end
 
-  // Pick the bank for the next drain. With both banks complete the older
-  // one goes first.
+  // Pick the bank for the next drain. With both banks waiting the older one
+  // goes first.
   always_comb begin
-    if (bank_state[0] == BANK_COMPLETE && bank_state[1] == BANK_COMPLETE) begin
+    if (bank_waiting[0] && bank_waiting[1]) begin
       drain_bank_next = older_bank;
     end else begin
-      drain_bank_next = (bank_state[1] == BANK_COMPLETE);
+      drain_bank_next = bank_waiting[1];
     end
   end
 
