@@ -104,6 +104,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts_top.tcl
 # hands the read paths the setup that the write paths had to spare.
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_CLOCK_LEVELS = 6
+export SRAM_CLOCK_FANOUT = 8
 
 # routing and fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
