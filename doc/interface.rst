@@ -229,7 +229,8 @@ element holds I in its low 16 bits and Q in its high 16 bits.
    * - no update running, and no framing error since the last start
      - ``est_ready`` is low; beats wait
    * - update running, a feeder bank free, no ``est_first`` seen yet
-     - the beat is discarded and counted in ``DISCARDS``
+     - the beat is discarded and counted in ``DISCARDS``, whatever its
+       ``est_last``
    * - the first beat with ``est_first`` after the start
      - the beat is beat 0 of batch 0
    * - ``est_last`` on beat 511 of a batch
@@ -238,13 +239,19 @@ element holds I in its low 16 bits and Q in its high 16 bits.
        beat 511, or ``est_first`` on any beat after beat 0 of batch 0
      - framing error: ``STATUS.FRAME_ERR`` is set and the update ends; that
        beat is dropped with its batch, and every later beat is accepted,
-       discarded and counted until the next start
+       discarded and counted until the next start (``est_ready`` is high
+       from the cycle after the error beat until the next start)
    * - all batches of the update received
      - ``est_ready`` is low until the next start
    * - core in reset
      - ``est_ready`` is low
 
-Beats are accepted from the cycle after the register write of ``START``.
+The bank that a batch is filling counts as free until its beat 511 is
+accepted, so ``est_ready`` stays high within a batch.
+
+Beats are accepted from the cycle after the register write of ``START``. A
+core reset ends the update in progress. The source then withdraws any beat
+it offers and starts the next update's stream after the next ``START``.
 After a framing error the source must hold the next update's beats until
 the ``START`` write has completed, because beats offered earlier are still
 discarded.
@@ -280,11 +287,12 @@ start bound. The start bound of batch ``n`` is the latest of these times:
 * 397 cycles after the release of ``aresetn``,
 * the start bound of the batch before it plus 6,224 cycles.
 
-From the cycle after the bound, a strobe that finds no drain running and no
-older batch waiting starts the drain of the batch, and ``coef_valid`` rises
-within 12 cycles of the strobe. A batch whose banks are free therefore waits
-at most 6,882 cycles from its last beat, and batches that arrive back to
-back can be drained every 6,224 cycles.
+From the cycle after its start bound plus 6,493 cycles, a strobe that finds
+no drain running and no older batch waiting starts the drain of the batch,
+and ``coef_valid`` is high at the latest at the twelfth ``clk`` edge after
+the edge that samples the strobe. A batch whose banks are free therefore
+waits at most 6,882 cycles from its last beat, and batches that arrive back
+to back can be drained every 6,224 cycles.
 
 The figures come from the slot grid. A ready batch starts at the next slot
 boundary, at most ``SLOT_CYCLES`` (389) cycles later, and its 16 tones take
@@ -372,18 +380,21 @@ bits are bits not listed, so they read 0 and ignore writes.
      - ``DISCARDS``
      - RO
      - 0x00000000
-     - estimate beats discarded since the last start (saturates)
+     - estimate beats discarded since the last start, 32 bits, stops at
+       0xFFFFFFFF
    * - 0x020
      - ``STROBE_MISSES``
      - RO
      - 0x00000000
-     - strobes that found no complete bank or a drain running, since reset
-       (saturates)
+     - strobes that found no complete bank or a drain running, since reset,
+       32 bits, stops at 0xFFFFFFFF
 
 A write of ``START`` while ``BUSY`` is high is ignored. ``MODE``, ``SCALE``,
 ``COUNT`` and ``ORDER`` may be written at any time and take effect at the
-next start. ``BUSY`` is high from a start until the last tone of the update
-has left the chain. ``DONE`` is set when ``BUSY`` falls, also after a
+next start. A ``CTRL`` write that sets ``START`` starts the update with the
+``MODE`` and ``SCALE`` of that write. A start leaves the ``STATUS`` flags as
+they are, and only a W1C write or a reset clears them. ``BUSY`` is high from
+a start until the last tone of the update has left the chain. ``DONE`` is set when ``BUSY`` falls, also after a
 framing error, which then leaves both ``DONE`` and ``FRAME_ERR`` set.
 ``SAT`` and ``SINGULAR`` are set when a flags word of a tone of the update
 has the bit, in both revisions. When a W1C write and the setting of the same
@@ -403,6 +414,16 @@ read like bits 2:1, through byte 0 of the write strobes.
 A strobe is judged against the state at the start of its cycle: a drain
 whose last beat is accepted in that cycle is still running, and a bank whose
 last half is written in that cycle is not yet complete.
+
+Outside resets, once the previous response has been taken, the slave accepts
+a write (takes both AW and W) within two ``aclk`` cycles of ``AWVALID`` and
+``WVALID`` both being high, and a read within two ``aclk`` cycles of
+``ARVALID`` being high while ``AWVALID`` is low. It answers a transfer within
+ten ``aclk`` cycles of its acceptance. Each ``STATUS`` bit and counter
+follows its event within four ``clk`` cycles: ``FRAME_ERR`` the error beat,
+``SAT`` and ``SINGULAR`` a flags word, ``BATCHES_DONE`` a bank's completion,
+and ``BUSY`` and ``DONE`` the completion of the last started batch or, when
+no started batch is incomplete, the framing error.
 
 When a write and a read reach the AXI slave in the same cycle, the write is
 served first. The slave serves one transaction at a time, so the order of
@@ -429,10 +450,10 @@ either domain is in reset.
        values and the output banks are empty. Every bit of ``IRQ_ENABLE``,
        the revision-2 bits included, returns to 0. ``est_ready`` and
        ``coef_valid`` are low. The AXI slave keeps running, holds
-       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low, and ends
-       a transfer it had already accepted with SLVERR (read data 0), unless
-       the core had performed its access before the reset reached the
-       bridge, in which case it ends with OKAY.
+       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low. A
+       transfer accepted eight or more ``aclk`` cycles before ``rst_n`` is
+       asserted ends with OKAY, and one accepted later ends with OKAY or
+       with SLVERR and read data 0.
    * - ``aresetn`` alone
      - 80 ns
      - The AXI slave, the bridge and the ``irq`` flop return to reset values
@@ -446,11 +467,12 @@ either domain is in reset.
      - Everything returns to reset values.
 
 The minimum length covers two edges of each clock in the other domain's
-synchronizer and the bridge's clearing, with margin. A register write whose
-request was raised less than one ``aclk`` cycle before ``aresetn`` is asserted
-may still be performed once; no access is ever performed twice. A transfer that starts
-in the first ``aclk`` cycle after a release waits for ``awready`` or
-``arready`` and then completes normally. In ``test_mode`` the synchronizers
+synchronizer and the bridge's clearing, with margin. A write accepted three
+or more ``aclk`` cycles before ``aresetn`` is asserted is performed, though
+its response is dropped, and one accepted later may or may not be performed.
+No access is performed twice. A transfer that starts in the first ``aclk``
+cycle after a release waits for ``awready`` or ``arready`` and then completes
+normally. In ``test_mode`` the synchronizers
 are bypassed and both resets act directly.
 
 Outputs outside a transfer
@@ -487,7 +509,8 @@ values below in every cycle. You can rely on these values and on no others.
      - ``sym_in`` two cycles earlier
    * - ``irq``
      - set by ``STATUS`` and ``IRQ_ENABLE`` as in the registers section, in
-       each revision
+       each revision, and after the release of ``aresetn`` it follows them
+       again within six ``aclk`` cycles
      - low while ``aresetn`` is asserted; from the fourth ``aclk`` edge after
        ``rst_n`` is asserted, low until the next write of ``START``, in both
        revisions, because only an update sets a ``STATUS`` flag

@@ -412,7 +412,7 @@ it reads the row's four words, then sends one element a cycle: the pivot
 ``Hp[j][0]`` (kind pivot), ``Hp[j][1..7]`` and the identity's Q columns
 ``0..j`` (``4096`` at column ``j``, zero elsewhere), all with the tag of the
 tone and index ``j``. A feeder bank is free again once the last row of its
-last tone has been read.
+last tone has been read, at most 247 cycles after that tone's slot starts.
 
 Output banks and drain
 ~~~~~~~~~~~~~~~~~~~~~~
