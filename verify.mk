@@ -73,10 +73,14 @@ function:
 	$(MAKE) --no-print-directory eco1-sources
 	signoff run signoff/pce_top_eco1.toml --only lock,design,bench --out $(PROJECT_ROOT)/build/signoff/function_eco1
 
-# planted row queue overrun, which the bench's row read pointer check must fail
+# Planted faults that the bench must catch: a row queue overrun, which the
+# row read pointer check fails, and the output bank drain with a stale older
+# bank and a strobe judged after its own cycle, which the drain order runs fail.
 bench-cases:
 	BENCH_DIR=$(PROJECT_ROOT)/build/bench-cases CASE=tests/cases/bench_lbuf_row_overrun.patch CASE_CLASS=QUEUE \
 	  tests/run_bench.sh verilator workload
+	BENCH_DIR=$(PROJECT_ROOT)/build/bench-cases/drain_order CASE=tests/cases/bench_drain_order.patch CASE_CLASS=ORDER \
+	  tests/run_bench.sh verilator drain_order drain_order_mirror drain_order_updates strobe_last_beat
 
 mutants:
 	signoff run signoff/pce_top.toml --only mutants --out $(PROJECT_ROOT)/build/signoff/mutants_top

@@ -34,7 +34,8 @@ for name in "$@"; do
   fi
 done
 if [ ${#runs[@]} -eq 0 ]; then
-  for name in workload modulo updates axi stalls strobes framing numeric resets irq; do
+  for name in workload modulo updates axi stalls strobes framing numeric resets irq \
+      drain_order drain_order_mirror drain_order_updates strobe_last_beat; do
     runs+=("+test=$name +seed=$seed")
   done
 fi
