@@ -85,11 +85,12 @@ extra_rules = false
 start = "$build/pce_top/results/ihp-sg13g2/pce_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The new IRQ_ENABLE bits 4:3 are two new flops on the register bank's gated
-# clock, so the tree gains two sinks. The 17 gates of the released read-data
+# clock, so the tree gains two sinks. The 19 cells of the released read-data
 # and irq_level cones that drive nothing once the new cones are in are taken
 # out, as the patch's sweep lists them before layout.
 except = ["u_regs.irq_enable[3]$_DFFE_PP0P_", "u_regs.irq_enable[4]$_DFFE_PP0P_",
-    "_06504_", "_06509_", "_06514_", "_06517_", "_06518_", "_06521_", "_06522_", "_06524_", "_06525_", "_06526_", "_06534_", "_06537_", "_06541_", "_06543_", "_06544_", "_06546_", "_11291_"]
+    "_06370_", "_06522_", "_06527_", "_06532_", "_06535_", "_06536_", "_06539_", "_06540_", "_06542_", "_06544_",
+    "_06545_", "_06555_", "_06556_", "_06559_", "_06562_", "_06563_", "_06565_", "_11331_", "rebuffer5820"]
 reason = "revision 2 adds the flops of IRQ_ENABLE bits 4:3 as clock tree sinks, and removes the released gates that the patched cones leave without a load"
 
 # The ECO's own bounds, taken from the patch of the synthesized RTL before
