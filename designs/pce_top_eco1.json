@@ -71,11 +71,7 @@
       "+test=resets",
       "+test=irq",
       "+test=coldstart +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=coldstart +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=drain_order",
-      "+test=drain_order_mirror",
-      "+test=drain_order_updates",
-      "+test=strobe_last_beat"
+      "+test=coldstart +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1362,9 +1362,121 @@ module pce_top_tb;
     end
   endtask
 
+  coef_beat_t staged_first_beats[$];
+
+  // the staged batch whose first beat a drain carried in place of the given one
+  function automatic string carried_batch(int update, int batch);
+
+    longint key;
+    key = beat_key(update, batch, 0, 0);
+    if (!received.exists(key)) return "no first beat";
+    foreach (staged_first_beats[i])
+      if (staged_first_beats[i].data === received[key])
+        return $sformatf("update %0d batch %0d", staged_first_beats[i].update, staged_first_beats[i].batch);
+    return "no staged batch";
+  endfunction
+
+  // stage every batch of an update, keep the first beat of each, and start it
+  task automatic start_staged_update(int update);
+
+    for (int b = 0; b < update_config[update].batches; b++) begin
+      kinds_random();
+      stage_batch(update, b, 1'b1);
+    end
+    foreach (coef_stage[i])
+      if (coef_stage[i].tone == 0 && coef_stage[i].beat == 0) staged_first_beats.push_back(coef_stage[i]);
+    program_update(update);
+    start_update(update);
+  endtask
+
+  task automatic wait_drain_end(string what);
+
+    int waited;
+    waited = 0;
+    while (in_drain) begin
+      @(posedge clk);
+      if (++waited > 4 * DRAIN_BEATS) timeout($sformatf("%s: drain not finished after %0d cycles", what, waited));
+    end
+  endtask
+
+  // Give one strobe and check that its drain carries the given batch. A drain
+  // of another batch also shows as DATA errors of the monitor, one a beat.
+  // With late_strobe set, a second strobe comes in the cycle that accepts the
+  // drain's last beat, and no drain may follow it.
+  task automatic strobe_expect_drain(int update, int batch, string what, bit late_strobe = 1'b0);
+
+    int drains;
+    int mismatches;
+
+    // Give no strobe when an earlier fault already drained the batch, so that
+    // the later steps still find their batches waiting.
+    if (coef_expected.size() == 0) begin
+      fail(ORDER, $sformatf("%s: nothing left to drain, update %0d batch %0d drained before this strobe", what, update, batch));
+      return;
+    end
+    if (coef_expected[0].update != update || coef_expected[0].batch != batch) begin
+      fail(ORDER, $sformatf("%s: update %0d batch %0d is next on the stream, not update %0d batch %0d, so no strobe is given", what,
+                            coef_expected[0].update, coef_expected[0].batch, update, batch));
+      return;
+    end
+    note($sformatf("%s: one strobe, update %0d batch %0d must drain", what, update, batch));
+    drains = drain_start_cycle.size();
+    mismatches = errors[DATA];
+    strobe_once();
+    expect_drain_start(what);
+    if (drain_start_cycle.size() == drains) return;
+
+    // With coef_ready held high the drain takes a beat in every cycle, so a
+    // request made after beat 413 is driven in the cycle of beat 415.
+    if (late_strobe) begin
+      wait (drain_beats == DRAIN_BEATS - 2);
+      #(period_ns / 2.0);
+      strobe_requests++;
+    end
+
+    // wait for the last beat, then judge the whole drain
+    wait_drain_end(what);
+    mismatches = errors[DATA] - mismatches;
+    if (mismatches > 0)
+      fail(ORDER, $sformatf("%s: the drain carried %s instead of update %0d batch %0d, the next in order (%0d of %0d beats differ)",
+                            what, carried_batch(update, batch), update, batch, mismatches, DRAIN_BEATS));
+    else
+      note($sformatf("%s: update %0d batch %0d drained in order", what, update, batch));
+
+    // the second strobe finds the drain running
+    if (late_strobe) begin
+      if (last_strobe_cycle != drain_end_cycle) begin
+        fail(HANDSHAKE, $sformatf("%s: second strobe in cycle %0d, but beat 415 of update %0d batch %0d was accepted in cycle %0d",
+                                  what, last_strobe_cycle, update, batch, drain_end_cycle));
+      end else begin
+        note($sformatf("%s: second strobe in cycle %0d, in which beat 415 was accepted: it must start nothing", what,
+                       last_strobe_cycle));
+      end
+      repeat (4 * drain_latency_limit) begin
+        @(posedge clk);
+        if (in_drain) begin
+          fail(ORDER, $sformatf("%s: the strobe in the cycle of update %0d batch %0d's last beat started a drain %0d cycles later",
+                                what, update, batch, drain_start_cycle[drain_start_cycle.size() - 1] - last_strobe_cycle));
+          wait_drain_end(what);
+          break;
+        end
+      end
+    end
+
+    // drain the batch passed over, so that its bank can take the next batch
+    if (mismatches > 0 && coef_expected.size() > 0) begin
+      note($sformatf("%s: one more strobe for the batch passed over", what));
+      strobe_once();
+      expect_drain_start(what);
+      wait_drain_end(what);
+    end
+  endtask
+
   task automatic test_strobes();
 
     int update;
+    int refills;
+    int following;
     int misses;
     int drains;
     bench_start(200.0);
@@ -1430,8 +1542,41 @@ module pce_top_tb;
     misses += 2;
     clk_cycles(20);
     if (in_drain) fail(ORDER, "a strobe drained an empty bank");
-    reg_expect(ADDR_STROBE_MISSES, misses, "STROBE_MISSES at the end");
+    reg_expect(ADDR_STROBE_MISSES, misses, "STROBE_MISSES with both banks empty");
     finish_update(update, 1'b0, 2, 0);
+
+    // four batches, strobed only once banks are complete
+    note("four batches, then one more update: each drain must take the oldest complete batch");
+    refills = new_update(make_config(1'b1, rng_range(0, 7), random_order(), 4));
+    start_staged_update(refills);
+
+    // batch 1 waits through the end of batch 0's drain
+    wait_batches_done(2, 3 * BATCH_SLOTS_CYCLES);
+    strobe_expect_drain(refills, 0, "batches 0 and 1 complete", 1'b1);
+    misses += 1;
+    reg_expect(ADDR_STROBE_MISSES, misses, "STROBE_MISSES after the strobe in the cycle of the last beat");
+
+    // batch 2 refills bank 0 while batch 1 waits in bank 1
+    wait_batches_done(3, 3 * BATCH_SLOTS_CYCLES);
+    strobe_expect_drain(refills, 1, "batch 2 complete in bank 0 while batch 1 waits in bank 1");
+
+    // batch 3 refills bank 1 while batch 2 waits in bank 0
+    wait_batches_done(4, 3 * BATCH_SLOTS_CYCLES);
+    strobe_expect_drain(refills, 2, "batch 3 complete in bank 1 while batch 2 waits in bank 0");
+
+    // the update ends with batch 3 waiting in bank 1
+    finish_update(refills, 1'b0, 4, 0, 1'b0);
+    following = new_update(make_config(1'b0, 0, random_order(), 1));
+    start_staged_update(following);
+
+    // Let the estimates in first, because BATCHES_DONE can still read the
+    // last update's count just after START.
+    wait_estimates_sent(4 * BATCH_BEATS);
+    wait_batches_done(1, 3 * BATCH_SLOTS_CYCLES);
+    strobe_expect_drain(refills, 3, "next update's batch 0 complete in bank 0 while batch 3 waits in bank 1");
+    strobe_expect_drain(following, 0, "next update's batch 0 left alone");
+    finish_update(following, 1'b0, 1, 0);
+    reg_expect(ADDR_STROBE_MISSES, misses, "STROBE_MISSES at the end");
     note($sformatf("%0d strobes given, %0d counted as misses", strobes_given, misses));
   endtask
 
@@ -2074,187 +2219,6 @@ module pce_top_tb;
     reg_expect(ADDR_DISCARDS, BATCH_BEATS - 101, "DISCARDS after est_first on beat 100", FRAMING);
   endtask
 
-  // drain_order, drain_order_mirror and drain_order_updates: the oldest complete bank drains first
-
-  coef_beat_t staged_first_beats[$];
-
-  // the staged batch whose first beat a drain carried in place of the given one
-  function automatic string carried_batch(int update, int batch);
-
-    longint key;
-    key = beat_key(update, batch, 0, 0);
-    if (!received.exists(key)) return "no first beat";
-    foreach (staged_first_beats[i])
-      if (staged_first_beats[i].data === received[key])
-        return $sformatf("update %0d batch %0d", staged_first_beats[i].update, staged_first_beats[i].batch);
-    return "no staged batch";
-  endfunction
-
-  // Give one strobe and check that its drain carries the given batch. A drain
-  // of another batch also shows as DATA errors of the monitor, one a beat.
-  task automatic strobe_expect_drain(int update, int batch, string what);
-
-    int drains;
-    int mismatches;
-    int waited;
-    if (coef_expected.size() == 0)
-      fail(ORDER, $sformatf("%s: nothing left to drain, update %0d batch %0d drained before this strobe", what, update, batch));
-    else if (coef_expected[0].update != update || coef_expected[0].batch != batch)
-      fail(ORDER, $sformatf("%s: update %0d batch %0d is next on the stream, not update %0d batch %0d", what,
-                            coef_expected[0].update, coef_expected[0].batch, update, batch));
-    note($sformatf("%s: one strobe, update %0d batch %0d must drain", what, update, batch));
-    drains = drain_start_cycle.size();
-    mismatches = errors[DATA];
-    strobe_once();
-    expect_drain_start(what);
-    if (drain_start_cycle.size() == drains) return;
-
-    // wait for the last beat, then judge the whole drain
-    waited = 0;
-    while (in_drain) begin
-      @(posedge clk);
-      if (++waited > 4 * DRAIN_BEATS) timeout($sformatf("%s: drain not finished after %0d cycles", what, waited));
-    end
-    mismatches = errors[DATA] - mismatches;
-    if (mismatches > 0)
-      fail(ORDER, $sformatf("%s: the drain carried %s instead of update %0d batch %0d, the next in order (%0d of %0d beats differ)",
-                            what, carried_batch(update, batch), update, batch, mismatches, DRAIN_BEATS));
-    else
-      note($sformatf("%s: update %0d batch %0d drained in order", what, update, batch));
-  endtask
-
-  // stage every batch of an update, keep the first beat of each, and start it
-  task automatic start_staged_update(int update);
-
-    for (int b = 0; b < update_config[update].batches; b++) begin
-      kinds_random();
-      stage_batch(update, b, 1'b1);
-    end
-    foreach (coef_stage[i])
-      if (coef_stage[i].tone == 0 && coef_stage[i].beat == 0) staged_first_beats.push_back(coef_stage[i]);
-    program_update(update);
-    start_update(update);
-  endtask
-
-  // batch 2 refills bank 0 while batch 1 waits in bank 1
-  task automatic test_drain_order();
-
-    int update;
-    bench_start(200.0);
-    strobe_mode = STROBE_NONE;
-    coef_ready_percent = 100;
-    note("three batches, strobes only once banks are complete: each drain must take the oldest complete batch");
-    update = new_update(make_config(1'b0, 0, random_order(), 3));
-    start_staged_update(update);
-
-    wait_batches_done(2, 3 * BATCH_SLOTS_CYCLES);
-    strobe_expect_drain(update, 0, "batches 0 and 1 complete");
-    wait_batches_done(3, 3 * BATCH_SLOTS_CYCLES);
-    strobe_expect_drain(update, 1, "batch 2 complete in bank 0 while batch 1 waits in bank 1");
-    strobe_expect_drain(update, 2, "batch 2 left alone");
-    finish_update(update, 1'b0, 3, 0);
-  endtask
-
-  // batch 3 refills bank 1 while batch 2 waits in bank 0
-  task automatic test_drain_order_mirror();
-
-    int update;
-    bench_start(200.0);
-    strobe_mode = STROBE_NONE;
-    coef_ready_percent = 100;
-    note("four batches, batch 0 drained at once, then strobes only once banks are complete: each drain must take the oldest complete batch");
-    update = new_update(make_config(1'b1, rng_range(0, 7), random_order(), 4));
-    start_staged_update(update);
-
-    wait_batches_done(1, 3 * BATCH_SLOTS_CYCLES);
-    strobe_expect_drain(update, 0, "batch 0 complete");
-    wait_batches_done(3, 3 * BATCH_SLOTS_CYCLES);
-    strobe_expect_drain(update, 1, "batches 1 and 2 complete");
-    wait_batches_done(4, 3 * BATCH_SLOTS_CYCLES);
-    strobe_expect_drain(update, 2, "batch 3 complete in bank 1 while batch 2 waits in bank 0");
-    strobe_expect_drain(update, 3, "batch 3 left alone");
-    finish_update(update, 1'b0, 4, 0);
-  endtask
-
-  // batch 0 of the next update completes while batch 1 of the last one waits
-  task automatic test_drain_order_updates();
-
-    int first;
-    int second;
-    bench_start(200.0);
-    strobe_mode = STROBE_NONE;
-    coef_ready_percent = 100;
-    note("two updates, the first one's batch 1 still waiting when the next one's batch 0 completes: batch 1 must drain first");
-    first = new_update(make_config(1'b0, 0, random_order(), 2));
-    second = new_update(make_config(1'b1, rng_range(0, 7), random_order(), 1));
-    start_staged_update(first);
-    wait_batches_done(2, 3 * BATCH_SLOTS_CYCLES);
-    strobe_expect_drain(first, 0, "both batches of the first update complete");
-
-    // the first update ends with its batch 1 in bank 1
-    finish_update(first, 1'b0, 2, 0, 1'b0);
-    start_staged_update(second);
-
-    // Let the estimates in first, because BATCHES_DONE can still read the
-    // first update's count just after START.
-    wait_estimates_sent(4 * BATCH_BEATS);
-    wait_batches_done(1, 3 * BATCH_SLOTS_CYCLES);
-    strobe_expect_drain(first, 1, "next update's batch 0 complete in bank 0 while batch 1 waits in bank 1");
-    strobe_expect_drain(second, 0, "next update's batch 0 left alone");
-    finish_update(second, 1'b0, 1, 0);
-  endtask
-
-  // strobe_last_beat: a strobe in the cycle that accepts a drain's last beat
-
-  task automatic test_strobe_last_beat();
-
-    int update;
-    longint strobe_cycle;
-    bench_start(200.0);
-    strobe_mode = STROBE_NONE;
-    coef_ready_percent = 100;
-    note("a strobe in the cycle in which the last beat of a drain is accepted finds the drain running: it must start nothing and be counted");
-    update = new_update(make_config(1'b0, 0, random_order(), 2));
-    start_staged_update(update);
-    wait_batches_done(2, 3 * BATCH_SLOTS_CYCLES);
-    reg_expect(ADDR_STROBE_MISSES, 32'd0, "STROBE_MISSES before any strobe");
-    note("both batches complete, one strobe drains batch 0");
-    strobe_once();
-    expect_drain_start("batch 0");
-
-    // With coef_ready held high the drain takes a beat in every cycle, so a
-    // request made after beat 413 is driven in the cycle of beat 415.
-    wait (drain_beats == DRAIN_BEATS - 2);
-    #(period_ns / 2.0);
-    strobe_requests++;
-    wait (!in_drain);
-    strobe_cycle = last_strobe_cycle;
-    if (strobe_cycle != drain_end_cycle) begin
-      fail(HANDSHAKE, $sformatf("strobe in cycle %0d, but beat 415 of batch 0 was accepted in cycle %0d",
-                                strobe_cycle, drain_end_cycle));
-    end else begin
-      note($sformatf("second strobe in cycle %0d, in which beat 415 of batch 0 was accepted", strobe_cycle));
-    end
-
-    // nothing may start, and the strobe counts as a miss
-    repeat (4 * drain_latency_limit) begin
-      @(posedge clk);
-      if (in_drain) begin
-        fail(ORDER, $sformatf("the strobe in the cycle of batch 0's last beat started the drain of batch 1 %0d cycles later",
-                              drain_start_cycle[drain_start_cycle.size() - 1] - strobe_cycle));
-        break;
-      end
-    end
-    reg_expect(ADDR_STROBE_MISSES, 32'd1, "STROBE_MISSES after the strobe in the cycle of the last beat");
-    while (in_drain) @(posedge clk);
-
-    // batch 1 waits for the next strobe
-    clk_cycles(40);
-    strobe_expect_drain(update, 1, "next strobe");
-    reg_expect(ADDR_STROBE_MISSES, 32'd1, "STROBE_MISSES at the end");
-    finish_update(update, 1'b0, 2, 0);
-  endtask
-
   // run selection and watchdog
 
   initial begin
@@ -2266,16 +2230,12 @@ module pce_top_tb;
       "updates": limit = 10;
       "axi": limit = 6;
       "stalls": limit = 12;
-      "strobes": limit = 6;
+      "strobes": limit = 10;
       "framing": limit = 14;
       "numeric": limit = 8;
       "resets": limit = 14;
       "irq": limit = 8;
       "coldstart": limit = 4;
-      "drain_order": limit = 4;
-      "drain_order_mirror": limit = 5;
-      "drain_order_updates": limit = 4;
-      "strobe_last_beat": limit = 3;
       default: limit = 1;
     endcase
 
@@ -2390,42 +2350,6 @@ module pce_top_tb;
     if (test_name == "coldstart") begin
       known_run = 1'b1;
       test_coldstart();
-      end_of_run();
-    end
-  end
-
-  initial begin
-    #0.002;
-    if (test_name == "drain_order") begin
-      known_run = 1'b1;
-      test_drain_order();
-      end_of_run();
-    end
-  end
-
-  initial begin
-    #0.002;
-    if (test_name == "drain_order_mirror") begin
-      known_run = 1'b1;
-      test_drain_order_mirror();
-      end_of_run();
-    end
-  end
-
-  initial begin
-    #0.002;
-    if (test_name == "drain_order_updates") begin
-      known_run = 1'b1;
-      test_drain_order_updates();
-      end_of_run();
-    end
-  end
-
-  initial begin
-    #0.002;
-    if (test_name == "strobe_last_beat") begin
-      known_run = 1'b1;
-      test_strobe_last_beat();
       end_of_run();
     end
   end

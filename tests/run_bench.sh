@@ -34,8 +34,7 @@ for name in "$@"; do
   fi
 done
 if [ ${#runs[@]} -eq 0 ]; then
-  for name in workload modulo updates axi stalls strobes framing numeric resets irq \
-      drain_order drain_order_mirror drain_order_updates strobe_last_beat; do
+  for name in workload modulo updates axi stalls strobes framing numeric resets irq; do
     runs+=("+test=$name +seed=$seed")
   done
 fi
