@@ -5,16 +5,7 @@ foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ODB_FILE)
 
-# Time against the built tree from the clock tree stage on, so that port
-# delays count from the registers' mean clock arrival.
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
-if {$stage ne "place"} {
-    set ::clock_tree_built 1
-}
-read_sdc $::env(SDC_FILE)
-if {$stage ne "place"} {
-    set_propagated_clock [all_clocks]
-}
 source $::env(PROJECT_ROOT)/flow/scripts/corner_rc.tcl
 corner_rc_estimates {slow fast}
 
@@ -28,6 +19,17 @@ if {$stage in {route final}} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
+}
+
+# Time against the built tree from the clock tree stage on. Read the
+# constraints once the wires are in, because the port budgets then count
+# from the registers' mean clock arrival, which the wires move.
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+if {$stage ne "place"} {
+    set_propagated_clock [all_clocks]
 }
 
 # constraint gaps and layout checks
