@@ -75,12 +75,14 @@ function:
 
 # Planted faults that the bench must catch: a row queue overrun, which the
 # row read pointer check fails, and the output bank drain with a stale older
-# bank and a strobe judged after its own cycle, which the strobes run fails.
+# bank and a strobe judged after its own cycle. The strobes run and the
+# updates run must each fail the drain case, the second on the mirror refill
+# order alone.
 bench-cases:
 	BENCH_DIR=$(PROJECT_ROOT)/build/bench-cases CASE=tests/cases/bench_lbuf_row_overrun.patch CASE_CLASS=QUEUE \
 	  tests/run_bench.sh verilator workload
 	BENCH_DIR=$(PROJECT_ROOT)/build/bench-cases/drain_order CASE=tests/cases/bench_drain_order.patch CASE_CLASS=ORDER \
-	  tests/run_bench.sh verilator strobes
+	  tests/run_bench.sh verilator strobes updates
 
 mutants:
 	signoff run signoff/pce_top.toml --only mutants --out $(PROJECT_ROOT)/build/signoff/mutants_top

@@ -1137,6 +1137,8 @@ module pce_top_tb;
     int first;
     int second;
     int third;
+    int mirror;
+    int accepted;
     logic [23:0] repeated;
     logic [31:0] status;
     bench_start(200.0);
@@ -1193,6 +1195,30 @@ module pce_top_tb;
     reg_write(ADDR_ORDER, {8'h0, random_order()});
     finish_update(third, 1'b0, 1, 0);
     check_registers("after the updates", 1'b0);
+
+    // four batches, strobed by hand in the mirror refill order
+    note("four batches: batch 3 refills bank 1 while batch 2 waits, so batch 2 must drain first");
+    strobe_mode = STROBE_NONE;
+    coef_ready_percent = 100;
+    mirror = new_update(make_config(1'b0, rng_range(0, 7), random_order(), 4));
+    accepted = est_accepted;
+    start_staged_update(mirror);
+
+    // Wait for the first estimate beat, because BATCHES_DONE holds the third
+    // update's count until START reaches the core.
+    wait (est_accepted > accepted);
+    wait_batches_done(1, 3 * BATCH_SLOTS_CYCLES);
+    strobe_expect_drain(mirror, 0, "batch 0 complete in bank 0");
+
+    // batch 2 completes in bank 0 after batch 1 in bank 1
+    wait_batches_done(3, 3 * BATCH_SLOTS_CYCLES);
+    strobe_expect_drain(mirror, 1, "batches 1 and 2 complete in banks 1 and 0");
+
+    // batch 3 refills bank 1 while batch 2 waits in bank 0
+    wait_batches_done(4, 3 * BATCH_SLOTS_CYCLES);
+    strobe_expect_drain(mirror, 2, "batch 3 complete in bank 1 while batch 2 waits in bank 0");
+    strobe_expect_drain(mirror, 3, "batch 3 left alone");
+    finish_update(mirror, 1'b0, 4, 0);
   endtask
 
   // axi: registers and the slave
