@@ -63,13 +63,14 @@ The hand-off check reads each LEF and Liberty model back, reads each SDC
 back on the final netlist, counts the macros in the top's GDS, and compares
 each level's port timing from its own Liberty model with flat timing of both
 levels at every corner, within 0.025 ns either way.
-In the closure run (run 17) the largest difference is -0.0083 ns, the
-top's ``sym_out[132]`` setup at the slow corner, where the model is
-pessimistic. Flat timing counts the port budgets from the register nearest
-the mean clock arrival of both levels' registers, which the clock reaches
-0.21 ns earlier at the fast corner than the top's own reference. The input
-hold of ``coef_ready`` then keeps only +0.004 ns (run 17), so you should
-give that input no less than the 0.0 ns minimum budget.
+In run 26 the largest difference is -0.0086 ns, the top's ``coef_data[0]``
+setup at the slow corner, where the model is pessimistic. Flat timing
+counts the port budgets from the register nearest the mean clock arrival of
+both levels' registers, so it can leave an input less hold than the top
+timed alone. In run 26 the worst hold of flat timing at the fast corner is
++0.060 ns, at an SRAM write data input, so every input keeps at least that.
+Give ``coef_ready`` no less than the 0.0 ns minimum budget, because an
+earlier build of the same flow left it only +0.004 ns.
 
 The reset inputs are the exception. Their bound is a path delay that ignores
 clock latency, which a Liberty arc cannot carry, so the model times them as
@@ -310,10 +311,11 @@ of their pins: the gate area of every input that reaches a gate (all but
 top), and the diffusion and partial metal areas. Inside the block, the
 merged GDS of each top, tiles and SRAMs read flat, shows no marker in a
 strict antenna check that counts a diode only from the layer where it
-joins the net (``make antenna-strict``, run 20). They carry no metal
+joins the net (``make antenna-strict``, run 26). They carry no metal
 density. The GDS of both levels carries no metal fill. Over the top's whole
 GDS, Metal1 is at 33.0%, Metal2 to Metal5 at 14.5 to 20.8% (minimum 35%),
-and TopMetal1 and TopMetal2 at 9.4% and 5.8% (minimum 25%) (run 17). You
+and TopMetal1 and TopMetal2 at 9.4% and 5.8% (minimum 25%), measured on
+release 1.1 (run 17) and not since. You
 must fill the chip, and check density on the filled chip.
 
 The Liberty models carry no power, so a chip power or IR tool must take the
@@ -334,36 +336,36 @@ marked as an estimate.
      - source
    * - power at the workload's activity, typical corner
      - 26.5 mW a tile, 37.7 mW of top cells and SRAMs, 143.5 mW in all
-     - ``make ir-em`` in the closure run (run 17); estimate
+     - ``make ir-em`` in run 26; estimate
    * - power at 0.2 transitions a cycle, typical corner
      - 91.8 mW a tile, 121.1 mW of top cells and SRAMs, 488.4 mW in all
      - ``make ir-em IR_EM_ACTIVITY=0.2`` on an earlier build of the same flow; estimate
    * - power, sign-off
-     - 176.92 mW (pce_top), 32.85 mW (pce_tile)
-     - sign-off ``power`` of the closure run (run 17), the testbench's workload on the
+     - 176.90 mW (pce_top), 32.85 mW (pce_tile)
+     - sign-off ``power`` of run 26, the testbench's workload on the
        final netlist; the top's figure is an estimate, because it charges
        each tile with the tile's own run
    * - static IR drop at the workload's activity
-     - tile 0.147% (VDD), 0.167% (VSS); top 0.459% (VDD), 0.403% (VSS);
+     - tile 0.147% (VDD), 0.167% (VSS); top 0.712% (VDD), 0.572% (VSS);
        at a tile cell 0.154% (VDD), 0.176% (VSS)
-     - ``make ir-em`` in the closure run (run 17); estimate
+     - ``make ir-em`` in run 26; estimate
    * - static IR drop at 0.2 transitions a cycle
      - tile 0.258%, 0.246%; top 0.735%, 0.646%; at a tile cell 0.304%,
        0.275%
      - ``make ir-em IR_EM_ACTIVITY=0.2`` on an earlier build of the same flow,
        before the top's row-end straps; estimate
    * - electromigration, worst ratio to the technology LEF's DC limit
-     - 0.37 at the workload (top VSS Metal1 rail), 0.43 at 0.2 on the
+     - 0.48 at the workload (top VSS Metal1 rail), 0.43 at 0.2 on the
        earlier build; tile 0.12 and 0.20
-     - ``make ir-em`` in the closure run (run 17); estimate at the top
+     - ``make ir-em`` in run 26; estimate at the top
    * - port timing, model against flat
      - within 0.025 ns at every corner, reset inputs excepted; largest
-       -0.0083 ns (``pce_top`` slow, ``sym_out[132]`` setup)
-     - ``make handoff`` in the closure run (run 17)
+       -0.0086 ns (``pce_top`` slow, ``coef_data[0]`` setup)
+     - ``make handoff`` in run 26
    * - register file, worst read setup and write hold
      - +0.702 ns (``rot1_read``, slow), +0.236 ns (``rot0_write``, fast), in
        the tile and in each copy
-     - register-file reports of ``make handoff`` in the closure run (run 17)
+     - register-file reports of ``make handoff`` in run 26
 
 The IR drop at a tile cell is the top's drop at that tile's supply pins
 added to the tile's own drop. The activity is that of the testbench's
@@ -375,17 +377,19 @@ estimates. The SRAMs' internal grids are not modelled. The symbol bus
 switches 0.50 times a cycle in the workload, and its stage drivers at the
 north edge of the core were the top's worst VSS load until the grid fed the
 far ends of their rows (run 15). If your symbol data switch less, the drop
-there falls with them.
+there falls with them. In run 26 the top's worst VDD drop is under a cluster
+of clock tree buffers in the north band, near x = 2,743 um.
 
 Revision 2 (ECO 1)
 ------------------
 
-Release 1.2 carries revision 2 of the register bank, made by ECO 1 on the
-routed top of release 1.1. The tile is unchanged. ``make handoff`` writes the
-views of the revision 2 top into ``build/handoff_eco1/pce_top``, with the
-same file names as above, and checks them as it checks the released views.
-Use the views of the revision that you integrate, because the two differ in
-netlist, parasitics and port timing.
+``pce_top_eco1`` carries revision 2 of the register bank, made by ECO 1 on
+the routed top. The tile is unchanged. ``make handoff`` writes the views of
+the revision 2 top into ``build/handoff_eco1/pce_top``, with the same file
+names as above, and checks them as it checks the revision 1 views. Use the
+views of the revision that you integrate, because the two differ in
+netlist, parasitics and port timing. The figures below compare the two tops
+of run 26.
 
 .. list-table::
    :header-rows: 1
@@ -399,31 +403,30 @@ netlist, parasitics and port timing.
    * - ports, pins, outline, obstructions
      - unchanged
    * - LEF antenna figures
-     - changed on ``s_axi_rdata[1]``, ``sym_in[28]`` and ``sym_in[37]``
-       (largest: ``sym_in[28]``, Metal5 area ratio 1,683 to 1,710)
+     - changed on ``s_axi_araddr[7]``, ``s_axi_rready``, ``s_axi_wdata[22]``
+       and ``scan_out[16]``
    * - Liberty models
-     - the same 3,510 arcs a corner, with new values
-   * - top scan chain 2 (``scan_in[2]``, ``clk``)
-     - 1,385 flops instead of 1,383; ``u_regs.irq_enable[3]`` and ``[4]``
-       are flops 832 and 833 from ``scan_in[2]``, ahead of
+     - the same 1,756 timing groups a corner, with new values
+   * - top scan chain 3 (``scan_in[3]``, ``clk``)
+     - 1,386 flops instead of 1,384; ``u_regs.irq_enable[3]`` and ``[4]``
+       are flops 817 and 818 from ``scan_in[3]``, ahead of
        ``u_regs.irq_enable[1]``, so every later flop of the chain moves two
-       places towards ``scan_out[2]``
+       places towards ``scan_out[3]``
    * - other scan chains
-     - unchanged (95, 1,383 and 1,383 at the top, 1,842 in each tile chain)
+     - unchanged (95, 1,384 and 1,384 at the top, 1,842 in each tile chain)
    * - power and IR drop
-     - 176.95 mW against 176.92 mW (sign-off ``power``); IR drop unchanged
-       at 0.459% (VDD) and 0.403% (VSS) at the top
+     - 176.93 mW against 176.90 mW (sign-off ``power``); IR drop 0.713%
+       (VDD) and 0.573% (VSS) against 0.712% and 0.572% at the top
 
-In the hand-off check's flat timing (run 19), the port slack of revision 2
-differs from revision 1 by more than 5 ps at 164 of 1,746 port checks at
-the slow corner, 65 at typ and 26 at fast. The largest changes are the setup
-of ``est_first`` and ``est_valid``, up to 0.18 ns less with 3.6 ns left. The
-worst port slack of each kind moved by at most 6 ps, and the model of
-revision 2 stays within 0.025 ns of flat timing (largest -0.0082 ns,
-``sym_out[132]`` setup, slow). The budgets in the constraints are the same
-for both revisions. The input hold of ``coef_ready`` keeps +0.004 ns in
-flat timing of revision 2, as in revision 1.
+In the hand-off check's flat timing, the port slack of revision 2 differs
+from revision 1 by more than 5 ps at 153 of 1,746 port checks at the slow
+corner, 105 at typ and 65 at fast. The largest changes are at the
+AXI4-Lite ports, from 0.087 ns more setup slack at ``s_axi_awaddr[6]`` to
+0.072 ns less at ``scan_out[16]`` (slow). The worst port slack of each kind
+moved by at most 5 ps, and the model of revision 2 stays within 0.025 ns of
+flat timing (largest -0.0086 ns, ``coef_data[0]`` setup, slow). The budgets
+in the constraints are the same for both revisions.
 
-Your scan patterns for chain 2 must be regenerated from the revision 2
+Your scan patterns for chain 3 must be regenerated from the revision 2
 netlist. Software should read ``ID`` before it writes ``IRQ_ENABLE`` bits 3
 and 4, since revision 1 ignores those writes and reads the bits as 0.

@@ -459,9 +459,9 @@ them, and prints the steady-state slot ``P``. The RTL asserts the same
 limits in every simulation.
 
 The built tiles show the same in the project's survivor analysis (``make
-survivors``, run 21), which records every boundary choice, drain choice and
-rotation-unit issue of the four tiles. Over every tone of the bench's
-twelve runs, the control of each mode takes one of five cycle schedules:
+survivors``, runs 21 and 26), which records every boundary choice, drain
+choice and rotation-unit issue of the four tiles. Over every tone of the
+bench's twelve runs, the control of each mode takes one of five cycle schedules:
 one for the first tone after one or more empty slots, one each for the
 second and the third, and two that alternate with the tone parity from the
 fourth on. The

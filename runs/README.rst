@@ -784,3 +784,63 @@ mode, and the tile views come from the routed tile.
      - n/a
      - n/a
      - n/a
+   * - 25
+     - pce_top
+     - a7429a3
+     - top rebuilt from the mended writer, sign-off slack and electrical only: seven ``u_pass`` stage-two flops miss hold behind a ``sg13g2_buf_1`` tree buffer loaded with two SRAM clock taps, and ``clkbuf_7_1__f_clk`` drives 11 pins (limit 8); the unmended RTL at 2778b50 built the same day passes both
+     - +0.223
+     - 0
+     - -0.259
+     - n/a
+     - n/a
+     - n/a
+   * - 25
+     - pce_top, pce_top (ECO 1)
+     - ab76239
+     - SRAM clock taps keep to the fanout limit and size the tree buffers that they load: slack and electrical pass on the top and on ECO 1 (+0.312 / +0.064 ns)
+     - +0.331
+     - 0
+     - +0.060
+     - 492
+     - n/a
+     - n/a
+   * - 25
+     - pce_tile, pce_top, pce_top (ECO 1)
+     - d3f2996
+     - ``make signoff --record`` from an empty build folder (6,586 s): tile SIGNOFF PASS; both tops FAIL on the design check (16 bench runs, at most 12), the ECO top also on ``frozen`` (the swept cells' old names); every project check passed; records not kept
+     - +0.331
+     - 0
+     - +0.060
+     - 492
+     - 0
+     - 423,250 um2 of cells (88.0% with macros)
+   * - 26
+     - pce_tile
+     - 9febc9c
+     - ``make signoff --record`` from an empty build folder, drain cases in the strobes and updates runs: SIGNOFF PASS (28), figures of run 23 but power 32.849 mW
+     - +0.567
+     - 0
+     - +0.042
+     - n/a
+     - 0
+     - 915,089 um2 of cells (83.4%)
+   * - 26
+     - pce_top
+     - 9febc9c
+     - the same run: SIGNOFF OPEN, 29 passed, only the control mutants open (12 of 20; all 26 of 30, survivor 5 of the writer new); layout as in run 25
+     - +0.331
+     - 0
+     - +0.060
+     - 492
+     - 0
+     - 423,251 um2 of cells (88.0% with macros)
+   * - 26
+     - pce_top (ECO 1)
+     - 9febc9c
+     - the same run: SIGNOFF OPEN, 30 passed, only the control mutants open (12 of 20, the RTL read right); frozen 7 of 7 with the new swept cells; CI passed in 2,090 s beside it
+     - +0.312
+     - 0
+     - +0.064
+     - n/a
+     - 0
+     - 64 cells added, 19 removed, 0 moved, 213 nets rerouted
