@@ -225,8 +225,24 @@ The tile's figures are those of run 23, but for its power, 32.849 mW
 against 32.850 mW, since its bench now runs the longer strobes and updates
 runs (37.2 s of simulation at the tile, 38.2 s at the top).
 
-The project's checks of run 26 were still running when this record was
-written; on the same layouts in run 25 every one passed.
+The run took 6,836 s (114 minutes) and ended with ``signoff: every check
+passed``. The project's checks gave run 25's figures on both tops:
+
+.. code-block:: text
+
+   flat timing, top:  func slow setup 0.479, hold 0.230; func fast hold 0.060 ns
+   flat timing, ECO:  func slow setup 0.425, hold 0.232; func fast hold 0.064 ns
+   IR drop, top:      VDD 0.712%, VSS 0.572% (ECO 0.713%, 0.573%); worst EM ratio 0.481
+   hand-off:          largest difference -0.0086 ns at pce_top slow, coef_data[0] setup
+   residual, top:     slow setup flow +0.3358, sign-off +0.3309; fast hold flow +0.0484, sign-off +0.0600 ns
+   residual, ECO:     slow setup flow +0.3167, sign-off +0.3118; fast hold flow +0.0485, sign-off +0.0643 ns
+   bench-design:      12 passed, 0 failed on each top, row read pointer below 24 in every buffer
+   antenna-strict:    no marker in either top's merged layout
+
+The top's worst VDD drop sits under a cluster of clock tree buffers in the
+north band (near x = 2,743 um), and stays under the 1.0% limit. It rose
+from 0.459% on release 1.1 at the same total power (143.5 mW in the check's
+estimate); its cause was not traced further.
 
 Not run here
 ------------

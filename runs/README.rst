@@ -827,7 +827,7 @@ mode, and the tile views come from the routed tile.
    * - 26
      - pce_top
      - 9febc9c
-     - the same run: SIGNOFF OPEN, 29 passed, only the control mutants open (12 of 20; all 26 of 30, survivor 5 of the writer new); layout as in run 25
+     - the same run: SIGNOFF OPEN, 29 passed, only the control mutants open (12 of 20; all 26 of 30, survivor 5 of the writer new); layout as in run 25; every project check passed on both tops (6,836 s in all)
      - +0.331
      - 0
      - +0.060
