@@ -223,7 +223,7 @@ flow-ci:
 	-$(call ci_equivalence,pce_top)
 	python3 scripts/check_flow.py $(CI_BUILD)/ci signoff/pending pce_tile pce_top
 
-# ECO 1 in CI: the ECO stage on the CI flow's top (the released top's final
+# ECO 1 in CI: the ECO stage on the CI flow's top (the top's final
 # database), then the same report, layout checks and equivalence as the
 # levels above, the equivalence against the patched RTL. Its copy of the
 # patched sources lies in the CI build folder.
@@ -247,7 +247,7 @@ ci-eco1:
 	python3 scripts/check_flow.py $(CI_BUILD)/ci signoff/pending pce_top_eco1
 
 # Every level from synthesis to GDS in an empty build folder, then ECO 1 on
-# the released top, then the sign-off command on each level and on the ECO,
+# the top, then the sign-off command on each level and on the ECO,
 # and the project's own checks on both top databases (handoff builds both). The tile goes
 # first, because the top's LVS takes the tile's own sign-off in its folder as
 # the proof that the tile is clean. Each verdict is printed, and the target

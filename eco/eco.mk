@@ -1,7 +1,9 @@
-# ECO 1 on the released top: revision 2 of the register bank
+# ECO 1 on the top: revision 2 of the register bank
 #
-# rtl/ and tb/ hold the released design and bench and never change. The
-# patches here are applied to copies under build/eco1, which the ECO's
+# rtl/ and tb/ hold the current design and bench, register bank revision 1:
+# release 1.1's with the output bank drain mend. They are not a release, and
+# the top (flow variant base) is built from them. The patches here leave them
+# as they are: they are applied to copies under build/eco1, which the ECO's
 # design description (designs/pce_top_eco1.json) names.
 
 ECO1_DIR = $(PROJECT_ROOT)/build/eco1
@@ -9,8 +11,8 @@ ECO1_PATCHES = eco/rtl.patch eco/tb.patch
 
 .PHONY: eco1-sources eco1-bench
 
-# Copy the released RTL and bench, and apply the patches. A patch that does
-# not apply cleanly stops the build.
+# Copy the RTL and bench of rtl/ and tb/, and apply the patches. A patch
+# that does not apply cleanly stops the build.
 eco1-sources:
 	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb
 	mkdir -p $(ECO1_DIR)
@@ -19,8 +21,8 @@ eco1-sources:
 	  patch --no-backup-if-mismatch -p0 -d $(ECO1_DIR) -F0 < $$p || { echo "eco1: $$p does not apply"; exit 1; }; \
 	done
 
-# Synthesis of the patched RTL, with the released top's script, constraints
-# and views. Its netlist is the ECO's reference: the cones of the changed
+# Synthesis of the patched RTL, with the top's script, constraints and
+# views. Its netlist is the ECO's reference: the cones of the changed
 # registers come from it, and sign-off's equivalence compares against it.
 ECO1_SYNTH = $(BUILD_DIR)/pce_top_eco1/synth
 ECO1_RTL = $(subst rtl/,$(ECO1_DIR)/rtl/,$(TOP_RTL))
@@ -35,7 +37,7 @@ eco1-synth: eco1-sources
 	$(SYNTH_CMD) > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }
 	test -s $(ECO1_SYNTH)/pce_top.v
 
-# ECO stage on the released top's final database: the patch's cones and
+# ECO stage on the top's final database (flow variant base): the patch's cones and
 # registers go in, the dead gates come out, and only the touched nets are
 # routed again. The result is the flow variant eco1 of the top.
 ECO1_VARIANT = eco1
@@ -45,7 +47,7 @@ eco1_orfs = $(call orfs,pce_top) FLOW_VARIANT=$(ECO1_VARIANT)
 .PHONY: eco1-patch eco1-layout eco1
 
 eco1-patch:
-	test -f $(ECO1_BASE)/6_final.odb -a -f $(ECO1_BASE)/6_final.v || { echo "eco1: build the released top first"; exit 1; }
+	test -f $(ECO1_BASE)/6_final.odb -a -f $(ECO1_BASE)/6_final.v || { echo "eco1: build the top first"; exit 1; }
 	test -f $(ECO1_SYNTH)/pce_top.v || { echo "eco1: synthesize the patched RTL first (make eco1-synth)"; exit 1; }
 	mkdir -p $(ECO1_RESULTS)
 	python3 flow/scripts/eco_cones.py --patched $(ECO1_SYNTH)/pce_top.v --routed $(ECO1_BASE)/6_final.v \
@@ -73,7 +75,7 @@ eco1: eco1-synth eco1-patch eco1-layout
 eco1-bench: eco1-sources
 	BENCH_DIR=$(PROJECT_ROOT)/build/eco1/bench DESIGN=designs/pce_top_eco1.json tests/run_bench.sh verilator design
 
-# picture of the ECO's region: added cells over the released placement, and
+# picture of the ECO's region: added cells over the top's placement, and
 # the removed cells where they stood
 ECO1_IMAGE_TITLE ?= ECO 1 on pce_top
 .PHONY: eco1-image

@@ -3,7 +3,7 @@
 # The top's sign-off configurations set extra_rules = false, because those
 # rules run on one core for over an hour on the 7 mm2 outline. This target
 # runs sign-off's DRC alone with a copy of the configuration that turns them
-# on (written under the build folder, never kept), for the released top
+# on (written under the build folder, never kept), for the top
 # (TOP_VARIANT=base) or the ECO top (TOP_VARIANT=eco1): about 82 minutes.
 
 include $(PROJECT_ROOT)/scripts/top_variant.mk

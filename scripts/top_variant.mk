@@ -4,7 +4,7 @@ ifndef TOP_VARIANT_MK
 TOP_VARIANT_MK = 1
 
 # TOP_VARIANT names the flow variant folder of the top's results. The
-# released top is base. Any other variant (eco1) takes its design description
+# top built from rtl/ is base. Any other variant (eco1) takes its design description
 # from designs/pce_top_VARIANT.json, its synthesis netlist from
 # BUILD_DIR/pce_top_VARIANT/synth, and writes every check's outputs to
 # folders named with _VARIANT, so that both sets of results stand side by side.

@@ -80,7 +80,7 @@ reason = "address bits 1:0 are ignored, and no writable register has bits 31:24,
 [decks]
 extra_rules = false
 
-# ECO 1 is made on the released top's final database
+# ECO 1 is made on the top's final database (flow variant base)
 [frozen]
 start = "$build/pce_top/results/ihp-sg13g2/pce_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

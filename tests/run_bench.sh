@@ -44,7 +44,7 @@ mkdir -p "$build"
 # CASE names a patch from tests/cases that plants a fault in a copy of the
 # RTL; every run must then fail with an error of class CASE_CLASS. With
 # CASE_CLASS=none the patch is a hand-made copy of a surviving mutant, and the
-# runs are judged as on the released RTL, so that the summary says whether
+# runs are judged as on the unchanged RTL, so that the summary says whether
 # the bench catches it.
 case_file=${CASE:-}
 rtl_copy=

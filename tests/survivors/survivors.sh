@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Survivor analysis of the top's control mutants (make survivors)
 #
-# 1. Runs every bench run of the design description on the released RTL with
+# 1. Runs every bench run of the design description on the unchanged RTL with
 #    the tile control probe bound in, and groups every tone by its control
 #    schedule (schedule_classes.py, at most MAX_CLASSES schedules a mode).
 # 2. Runs every bench run on a copy of the RTL with each hand-made survivor
@@ -28,7 +28,7 @@ done
 for pid in $pids; do wait "$pid"; done
 
 failed=0
-echo "released RTL with the probe:"
+echo "unchanged RTL with the probe:"
 sed 's/^/  /' "$out/probe.log" | grep -v "row read pointer"
 runs_expected=$(python3 -c "import json, sys; print(len(json.load(open(sys.argv[1]))['bench']['plusargs']))" "${DESIGN:-designs/pce_top.json}")
 if ! grep -q "^$runs_expected passed, 0 failed" "$out/probe.log"; then
